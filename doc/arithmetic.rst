@@ -82,8 +82,8 @@ The table has 192 entries, for ``i = 64 .. 255``, with
 ``TY[i] = round(2^16 / sqrt((i + 0.5) / 256))`` and
 ``TC[i] = round((TY[i] / 2^16)^3 * 2^15)``, where ``round`` takes the
 nearest integer and halves upward. ``TY`` fits 17 bits and ``TC`` 18 bits.
-The model's ``model/tables.py`` computes both in double precision and writes
-the RTL's table module from them. The step ``Y1`` is one Newton iteration
+``model/tables.py`` computes both in double precision, and
+``model/write_rtl_tables.py`` writes the RTL's table modules from them. The step ``Y1`` is one Newton iteration
 ``y1 = (3 y0 - m y0^3) / 2``, so it takes one multiply.
 
 If ``N = 0`` the reflection is the identity: every broadcast element
@@ -92,7 +92,7 @@ If ``N = 0`` the reflection is the identity: every broadcast element
 1. ``(Yn, tn) = RSQ(N)``.
 2. If ``p > 0``: ``(Yp, tp) = RSQ(p)``, ``Mp = p << 2 tp``,
    ``sp = rshr((Mp >> 14) * Yp, 18)`` (the square root of ``p``'s mantissa,
-   16 bits), ``eI = rshr(xI_k * Yp, 16 - tp)`` and
+   17 bits, since rounding can reach 65536), ``eI = rshr(xI_k * Yp, 16 - tp)`` and
    ``eQ = rshr(xQ_k * Yp, 16 - tp)`` (the unit phasor ``x_k / |x_k|``, 18
    bits signed), and ``rho = min(2^18, rshr(sp * Yn, 14 + tp - tn))``.
    If ``p = 0``: ``e = (65536, 0)`` and ``rho = 0``.
@@ -164,13 +164,25 @@ layers.
 Accuracy
 --------
 
-``model/reference.py`` computes the rate of the same 16-bit inputs and
-``X`` in double precision, as ``sum of log2(r_kk^2 / sigma^2)`` from a QR
-factorisation of the channel stacked on ``sqrt(X) I``. The fixed-point rate
+``model/reference.py`` computes the rate of the same 16-bit inputs in double
+precision, as the sum of ``log2(r_kk^2 / sigma_r^2)`` from a QR factorisation
+of the channel stacked on ``sigma_r I``, where ``sigma_r^2 = max(X, 4^s)`` is
+the same noise reference that the rate unit uses. The fixed-point rate
 differs from it by two effects: the element quantization at the chosen shift,
 and the rounding of the regularization rows to whole stored units
-(``sigma_s`` against ``sqrt(X) 2^-s``). The second only moves layers whose
+(``sigma_s`` against ``sigma_r 2^-s``). The second only moves layers whose
 squared diagonal is near the noise, by at most
-``|log2(sigma_s^2 / max(X 4^-s, 1))|`` bits each. The bound that
-``model/accuracy.py`` checks is given in the specification's accuracy
-section with the run that measured it.
+``|log2(sigma_s^2 / max(X 4^-s, 1))|`` bits each.
+
+The bound holds for groups without saturation whose noise is at least four
+stored units (``sqrt(X) 2^-s >= 4``) and whose stored channel has an rms of 32
+units or more. For them the rate error is at most 0.02 bit per layer, and its
+mean at most 0.002 bit per layer. ``model/accuracy.py`` checks both over
+4,000 random groups. A run of 50,000 groups (seed 29) measured 0.0145 bit
+for the largest error and 0.00086 bit for the mean. Groups outside those
+conditions are not bounded; the same run saw up to 0.64 bit per layer for
+saturated groups at shift 2.
+
+The review case of a first element far above the element range (shift 2,
+column 0 = (16000, 12000, 0, ...), column 1 = (16000, 0, ...), negligible
+noise) gives ``r_11^2`` = 5,760,002 against 5,760,001.4 in floating point.

@@ -94,10 +94,15 @@ ch_last before beat 4K           The group is padded with zero beats to 4K
                                  PADDED counts one.
 ch_first before beat 4K          As ch_last, and the new beat is taken as the
                                  next header after the padding.
-header with ch_last high         K data beats are missing: padded as above.
+header with ch_last high         All 4K data beats are missing: padded as
+                                 above.
+beat 4K without ch_last          The group ends at beat 4K as usual and
+                                 nothing is counted.
 more than 4K data beats          The extra beats up to ch_last are dropped.
                                  EXTRA_BEATS counts each one.
-data beat outside a group        Dropped. EXTRA_BEATS counts it.
+data beat outside a group        Dropped. EXTRA_BEATS counts it. Beats
+                                 dropped behind a bad header are not
+                                 counted.
 ===============================  ==============================================
 
 A padded group's result counts as finished for its slot, and for its
@@ -108,36 +113,32 @@ leaves a partition waiting.
 Slots and result lists
 ----------------------
 
-A slot opens at the first header with its slot number while that number is
-not open. The next header whose lastg is set marks the slot's last group.
-A slot closes when its last group has been dispatched (or dropped) and every
-dispatched group of the slot has finished. Its list is then sent on res_,
-best first, one record a beat, with res_last on the last record.
+A slot opens at the first header with its slot number while no open slot has
+that number. It stays open until a header with its number and lastg set
+arrives, or until it is closed as incomplete. At most two slots are open at
+once. A header from a third slot number, while two slots are open, closes
+the older open slot as incomplete. Every record of an incomplete slot carries
+the incomplete flag. Whether a slot closes as incomplete therefore depends on
+the order of the headers alone, never on timing.
+
+A slot's list is ready once the slot is closed and every group dispatched for
+it has finished. Its list is then sent on res_, best first, one record a
+beat, with res_last on the last record.
 
 The sorter has two banks, each a sorted list of up to 16 records. A bank is
 held by its slot from the slot's opening until the slot's last record is
-accepted on res_. At most two slots are therefore open or sending at once.
+accepted on res_. A header that opens a slot waits, with ch_ready low, until
+a bank is free. It waits at most until the oldest slot's groups have finished
+and its list has been accepted.
 
-A header from a third slot number:
-
-* if one held slot has not yet seen its lastg, that slot is closed as
-  incomplete. Its list is still sent once its dispatched groups have
-  finished, with the incomplete flag set in every record. Where both have
-  not seen their lastg, the older one is closed.
-* the header then waits, with ch_ready low, until a bank is free.
-
-A header that carries the number of a slot which has seen its lastg but has
-not finished opens a new slot of the same number when a bank is free, as any
-third slot does.
-
-So a lost lastg costs one slot's completeness, and the port never waits
-longer than the oldest slot's groups take to finish and its list takes to be
-accepted.
+Headers that fail the check still open and close slots as above, since their
+slot number and lastg are taken.
 
 A slot whose list is empty (every group dropped or padded) sends one record
-with the empty flag, its slot number and res_last.
+with the empty flag, its slot number, the incomplete flag if it applies, and
+res_last.
 
-Lists are sent in the order in which their slots close. The sorted order is
+Lists are sent in the order in which they become ready. The sorted order is
 rate descending, and equal rates go to the lower group id. Equal rates and
 group ids are both kept, in arrival order.
 
@@ -151,8 +152,8 @@ Bits       Field       Meaning
 31:24      slot        slot number
 47:32      gid         group id
 48         incomplete  the slot was closed by a third slot's header
-49         empty       the slot had no sortable result; other fields but slot
-                       are zero
+49         empty       the slot had no sortable result; rate, K and gid are
+                       zero
 63:50      zero
 =========  ==========  ========================================================
 
