@@ -36,8 +36,8 @@ ahb_hresp          out   clk_fab   0 OKAY, 1 ERROR
 irq                out   clk_fab   level interrupt, high while any enabled
                                    status bit is set
 scan_en            in              scan shift enable
-scan_in[18:0]      in              scan chain inputs
-scan_out[18:0]     out             scan chain outputs
+scan_in[16:0]      in              scan chain inputs
+scan_out[16:0]     out             scan chain outputs
 =================  ====  ========  ============================================
 
 The channel and result ports use valid/ready: a beat moves in a cycle where
@@ -45,9 +45,11 @@ valid and ready are both high. Valid, once high, is held with its data until
 the beat moves. The scan ports are inactive in functional mode (scan_en low,
 scan_out driven low by the RTL and by the chains' last flops once stitched).
 
-Chains 0 to 15 are the partitions' (chain 2p and 2p + 1 belong to
-``u_qr_p``), chains 16 and 17 are the top's clk_core chains and chain 18 is
-the top's clk_fab chain.
+Chains 0 to 15 run on clk_core. Chain ``2p + c`` enters ``u_qr_p`` at its
+``scan_in[c]``, leaves it at its ``scan_out[c]``, and then passes through an
+equal share of the top's own clk_core flops before it reaches the top's
+``scan_out[2p + c]``, so all sixteen chains come out within 10% of each other.
+Chain 16 holds the top's clk_fab flops alone.
 
 Channel input
 -------------
@@ -122,12 +124,12 @@ the incomplete flag. Whether a slot closes as incomplete therefore depends on
 the order of the headers alone, never on timing.
 
 A slot's list is ready once the slot is closed and every group dispatched for
-it has finished. Its list is then sent on res_, best first, one record a
+it has finished. Its list is then sent on the result port, best first, one record a
 beat, with res_last on the last record.
 
 The sorter has two banks, each a sorted list of up to 16 records. A bank is
 held by its slot from the slot's opening until the slot's last record is
-accepted on res_. A header that opens a slot waits, with ch_ready low, until
+accepted on the result port. A header that opens a slot waits, with ch_ready low, until
 a bank is free. It waits at most until the oldest slot's groups have finished
 and its list has been accepted.
 
@@ -210,9 +212,13 @@ has room for two results, which covers the two register stages of the loop.
 Throughput
 ----------
 
-With four lanes a partition finishes an 8-layer group within 900 cycles from
-its header to its rate_valid, counted as the mean over a sustained workload
-(the FIGURE line of the workload run).
+With four lanes each partition takes at most 900 clk_core cycles per 8-layer
+group in a sustained workload. The figure is the largest, over the eight
+partitions, of the mean cycles per group between two counter snapshots
+(CYCLES and GROUPSp), the first taken after every partition has finished its
+first group, while the channel input never runs dry. It includes the
+partition's load, its computation, the credit's return and the dispatch of
+the next group.
 
 Registers
 ---------
@@ -275,8 +281,8 @@ Reset           Minimum low time      What it does
 rst_core_n      32 clk_core cycles    Clears the core domain: the receiver,
                                       dispatcher, partitions, collector,
                                       sorter, counters and core registers.
-                                      ch_ready and res_valid stay low from the
-                                      second clk_core edge after the pin falls
+                                      ch_ready and res_valid are low from the
+                                      third clk_core edge after the pin falls
                                       until the domain has left reset. A group
                                       or list in flight is lost. The fab side
                                       sees STATUS[0] fall, answers core
@@ -293,7 +299,11 @@ the farthest partition and two edges of every gated clock, plus the three fab
 cycles that the fab side needs to see the core reset (6.4 core cycles). The
 fab minimum covers its synchronizer and the core side's view of it.
 
-While the fab domain is in reset, ahb_hreadyout is low, and the slave still
-records an address phase that selects it. When the domain leaves reset, such
-a transfer ends with a two-cycle ERROR and has no effect. The first access
-after either reset ends is served normally once STATUS[0] is high.
+While the fab domain is in reset, ahb_hreadyout is high and ahb_hresp is
+OKAY, except after an address phase that selects the slave. The slave records
+such an address phase even in reset, holds ahb_hreadyout low from then on,
+and ends the transfer with a two-cycle ERROR once the domain has left reset.
+The transfer has no effect. This covers a master that starts an access in
+the cycles between the pin's release and the end of the synchronized reset.
+The first access after either reset ends is served normally once STATUS[0]
+is high.

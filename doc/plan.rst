@@ -1,0 +1,633 @@
+Plan
+====
+
+The group rate evaluator scores candidate user groups for the massive-MIMO
+scheduler of one cell. For each group the channel estimator sends ``K`` user
+channel columns (``K`` from 1 to 8) over 16 beams, with 16-bit I and Q, and
+the noise variance ``X``. The evaluator computes the group's MMSE-SIC rate.
+The top keeps the 16 best groups of each slot and sends them to the
+scheduler core, best first. What is seen at the ports and registers is
+specified in Interface, and every value the partition computes in
+Arithmetic.
+
+The rate
+--------
+
+Let ``H`` be the 16 x ``K`` channel of a group and ``sigma^2`` the noise
+variance. We stack ``sigma I`` under ``H`` and triangularize the 24 x ``K``
+result by Householder reflections, ``[H; sigma I] = Q R``, keeping no ``Q``.
+Because ``R^H R = H^H H + sigma^2 I``, the squared diagonals of ``R`` give::
+
+    sum over k of log2(r_kk^2 / sigma^2) = log2 det(I + H^H H / sigma^2)
+
+which is the rate of the group with an MMSE detector and successive
+interference cancellation. Each term belongs to one layer, since
+``r_kk^2 / sigma^2`` equals ``1 + SINR`` of layer ``k`` when layers
+``K - 1`` down to ``k + 1`` have been detected and cancelled before it. For
+a single user, ``r_00^2 = |h|^2 + sigma^2`` and the rate is
+``log2(1 + |h|^2 / sigma^2)``. In exact arithmetic no term is below zero,
+and the rate unit floors each one at zero.
+
+The partition works on stored elements, the 16-bit inputs shifted right by
+the group's input shift ``s`` (2 to 5, from the SHIFT register) and held as
+14-bit I and Q. At ``s = 5`` an input uses 11 bits of the 14, which leaves a factor
+of 8 for the growth of updated elements, whose magnitude can reach
+``sqrt(24)``, about 4.9, times the largest input. Smaller shifts keep more
+precision for weak channels and can saturate, which is counted. The noise
+variance in stored units is ``X 4^-s``, and the rate is referred to
+``max(X 4^-s, 1)``.
+
+Two levels
+----------
+
+The block has two levels. The top, gre_top, holds eight instances of one
+hardened partition, qr_engine (u_qr_0 to u_qr_7), and about 12,000 cells of
+its own. A partition holds about 27,000 cells and eight SRAMs, so the
+subsystem has about 228,000 cells and 64 SRAMs. The kit is ASAP7, and the
+flow is OpenROAD-flow-scripts with our own Tcl hooks for floorplan, power
+grid, clock tree, scan and repair.
+
+Partition units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Job
+   * - qr_loader
+     - Takes a group from the group bus, scales each component by the input
+       shift, computes ``sigma_s``, writes the channel and regularization
+       rows into the lanes' SRAMs and streams column 0 into qr_norm.
+   * - qr_norm
+     - Accumulates the pivot column's squared norm, forms the reflector,
+       keeps it in a double buffer and broadcasts it to every lane. Each
+       squared norm also goes to qr_rate.
+   * - qr_lane
+     - Complex multiply-accumulate lane with two sram_64x28 and one clock
+       gate. One complex multiplier, built from three real multipliers,
+       serves the dot and the update pass. There are LANES copies.
+   * - qr_seq
+     - Sequencer. It runs the load and the passes of every step, enables
+       the lane clock gates, starts the look-ahead norm, takes each
+       reflector and returns the credit to the dispatcher.
+   * - qr_rate
+     - Takes ``LOG2`` of each squared norm less the noise level, floors each
+       term at zero, sums the terms and issues the group's result.
+
+Top units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Job
+   * - ch_rx
+     - Channel port registers, skid buffer, header check and beat count.
+   * - dispatcher
+     - One credit per partition, round-robin choice among free partitions,
+       the group bus, and the shift stamped into each header.
+   * - collector
+     - Takes each partition's result through a two-entry skid buffer at its
+       spine, arbitrates round robin, and counts each slot's dispatched and
+       finished groups.
+   * - sorter
+     - Two banks, each a sorted list of 16 records taking one insertion a
+       cycle, one bank for each slot held.
+   * - res_tx
+     - Sends a closed slot's list, one record a beat, with res_last on the
+       last.
+   * - counters
+     - Per-partition group counters, the cycle counter and the error, floor
+       and saturation counters on clk_core, with multi-bit increments and
+       one snapshot of all of them on request.
+   * - regs
+     - AHB-Lite slave on clk_fab and its half of the handshake to the core
+       registers.
+
+Partition operation
+-------------------
+
+Load
+~~~~
+
+A group arrives as a header beat and ``4 K`` data beats, column by column,
+at least two cycles apart. A beat holds four elements of one column, all for
+the same lane, and the lane writes two elements a cycle, one to each bank.
+The loader stores ``sat14(rshr(e, s))`` for every component, computes
+``sigma_s`` from ``X`` and writes rows 16 to 23 of each column, with
+``sigma_s`` at row ``16 + j`` of column ``j`` and zero elsewhere. These rows
+are written in cycles in which their lane takes no beat. Column 0,
+regularization rows included, is streamed into qr_norm as it is stored, so
+the first reflector is ready before the load ends. An 8-layer group has 33
+beats and loads in about 70 cycles.
+
+Steps
+~~~~~
+
+Step ``k`` (0 to ``K - 1``) runs as follows.
+
+1. qr_norm holds pivot column ``k`` and its squared norm ``N``, which it
+   accumulated during the previous step's look-ahead (or the load, for
+   column 0). It forms the reflector ``u`` of Arithmetic, section "Reflector
+   for step k", and sends ``N = r_kk^2`` to qr_rate.
+2. Dot pass. Every lane reads each of its remaining columns ``j > k`` from
+   row ``k`` to row 23, multiplies ``conj(u_i)`` by ``a(i, j)`` as the broadcast
+   delivers ``u_i``, and accumulates ``W``. At the end of a column the lane
+   rounds ``W`` to ``w`` and holds it. A column takes ``24 - k`` cycles.
+3. Update pass. Every lane reads rows ``k + 1`` to 23 of each column again,
+   subtracts ``w u_i`` and writes the result back. Row ``k`` becomes
+   ``r_kj``, which nothing uses, so it is not written back. A column takes
+   ``23 - k`` cycles.
+4. Look-ahead. The lane that holds column ``k + 1`` updates it first and
+   streams the new elements to qr_norm, which accumulates the next ``N`` and
+   fills its spare reflector buffer. The next reflector is formed while the
+   other columns finish their update.
+
+The lanes run each pass in lockstep, since they share the broadcast. The
+lane with the most columns sets the pass length, and a lane whose columns
+are done has its clock gated. Rows ``16 + K`` to 23 are zero and stay zero,
+so for ``K < 8`` the passes end at row ``15 + K``.
+
+Column dealing
+~~~~~~~~~~~~~~
+
+Columns are dealt back and forth over the lanes, starting from column 7, so
+that the remaining columns of every step spread as evenly as they can. Each
+lane takes its remaining columns in ascending order, so the look-ahead
+column ``k + 1`` is always the first its lane updates.
+
+=====  =============================================  ======================
+LANES  Columns of lane 0, 1, 2, 3                     Columns a lane has at
+                                                      steps 0 to 6, at most
+=====  =============================================  ======================
+4      (0, 7), (1, 6), (2, 5), (3, 4)                 2 2 2 1 1 1 1
+3      (1, 2, 7), (0, 3, 6), (4, 5)                   3 2 2 2 1 1 1
+2      (0, 3, 4, 7), (1, 2, 5, 6)                     4 3 3 2 2 1 1
+=====  =============================================  ======================
+
+With four lanes, lane ``l`` holds columns ``l`` and ``7 - l``. The counts
+in the last column are the smallest possible, ``ceil((7 - k) / LANES)``.
+
+Banks
+~~~~~
+
+Each lane interleaves its rows over its two SRAMs by parity, even rows in
+bank 0 and odd rows in bank 1, at word address ``12 p + floor(i / 2)`` for
+row ``i`` of the lane's column in position ``p``. A bank then holds at most
+``ceil(8 / LANES) x 12`` of its 64 words, which is 48 with two lanes.
+
+In the update pass a lane reads row ``i`` from one bank while it writes an
+earlier row back to the other. The write-back comes three cycles after the
+read, an odd number, so while the reads alternate between the banks, each
+write lands in a cycle that reads the other bank. Two rules keep the
+alternation.
+
+* Where a pass has an odd number of rows per column, the last row of one
+  column and the first row of the next have the same parity. The sequencer
+  leaves one idle cycle between them. With ``K = 8`` this happens in the
+  update pass of every even step.
+* A pass starts only in a cycle whose parity keeps its reads off the bank
+  that still has write-backs due from the pass before. This costs at most
+  one cycle at each pass start.
+
+sram_64x28 asserts that no cycle asks for both a read and a write.
+
+Held w
+~~~~~~
+
+Every ``w`` of a lane is formed at the end of the dot pass and held through
+the update pass, so a ``w`` in use never depends on when the next reflector
+arrives. A lane holds up to ``ceil(7 / LANES)`` values of ``w``, each two
+20-bit components.
+
+Reflector chain
+---------------
+
+The specification allows at most 22 cycles from a column's last norm term to
+its reflector registered in every lane, and we plan 20. Inside qr_norm the
+chain has 15 cycles from the last norm term to ref_ready. The sequencer
+takes the reflector one cycle later, the broadcast returns ``u_k`` three
+cycles after its request (BC_LATENCY, a buffer read and the two-stage
+product ``x_i G`` with its output register), and each lane registers it at
+its input. A 16-bit multiply needs two stages, since about 816 ps of logic
+fit in a stage (941 ps less 28 ps of uncertainty and about 55 ps of
+clock-to-output and setup, less 5% for on-chip variation).
+
+The operations follow Arithmetic, section "Reflector for step k", in this
+order. The split inside qr_norm is the plan's, and the RTL may move cycles
+between its rows within the 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70 16
+
+   * - Unit
+     - Operation
+     - Cycles
+   * - qr_norm
+     - Square the last norm term and add it into ``N``
+     - 2
+   * - qr_norm
+     - ``RSQ(N)`` normalization, ``t = floor(clz32(N) / 2)`` and
+       ``M = N << 2t``, and the ``TY``, ``TC`` table read
+     - 1
+   * - qr_norm
+     - ``RSQ(N)`` Newton step, ``m C`` and the rounded difference, giving
+       ``Yn`` and ``tn``
+     - 2
+   * - qr_norm
+     - ``rho = min(2^18, rshr(sp Yn, 14 + tp - tn))`` and
+       ``S = 2^18 + rho``
+     - 3
+   * - qr_norm
+     - ``RSQ(S)``, table read at ``S`` (``ts`` is 0, so no normalization)
+       and Newton step, giving ``Ys``
+     - 3
+   * - qr_norm
+     - ``q = rshr(S Ys, 17)`` and ``G = rshr(Ys Yn, 17)`` side by side
+     - 2
+   * - qr_norm
+     - ``u_k = e q``, rounded and saturated into the buffer, then ref_ready
+     - 2
+   * - qr_seq
+     - ref_take
+     - 1
+   * - broadcast
+     - request to ``u_k`` at the output register
+     - 3
+   * - qr_lane
+     - input register
+     - 1
+   * - total
+     -
+     - 20
+
+The pivot's own operations, ``p``, ``RSQ(p)``, ``sp`` and the phasor ``e``,
+need only the first element of the column, which arrives first. They run on
+a time-shared multiplier while the rest of the column accumulates and are
+off the chain. The other broadcast elements ``u_i = x_i G`` are formed as
+they are requested.
+
+A finished reflector can wait in its buffer while the lanes still need the
+current one for their update pass (steps 0 to 2 with four lanes, for
+example). That wait is not part of the chain. The assertion in each lane
+(reflector_bound) therefore counts from the later of the column's last norm
+term and the end of the lane's previous pass, to ``u_k`` registered at the
+lane input, and allows at most 22 cycles.
+
+Cycles per group
+----------------
+
+The passes of step ``k`` take ``c_k (24 - k)`` dot cycles and
+``c_k (23 - k)`` update cycles, where ``c_k`` is the largest number of
+columns a lane has at that step (the dealing table above). Step 7 has no
+passes. Idle cycles come from the column-boundary rule, one at each
+boundary of an update pass at an even step. We allow 30 cycles for each of
+the eight steps for the reflector and turn-around. That covers the 22 of the
+chain where no other column hides it and 8 for the lane pipelines and pass
+starts, and in the last step the rate unit. Where a lane has a second column
+to update, that column hides most of the chain, so the real figure is
+lower.
+
+The table gives the plan's estimate for an 8-layer group. The workload run
+replaces it with the measured figure.
+
+=====  ====  ==============  ====  =================  =============  =====
+Lanes  Load  Dot and update  Idle  Reflectors and     Total          Limit
+                                   turn-around
+=====  ====  ==============  ====  =================  =============  =====
+4      70    422             2     at most 240        at most 734    900
+3      70    510             3     at most 240        at most 823    900
+2      70    684             6     at most 240        at most 1,000  1,100
+=====  ====  ==============  ====  =================  =============  =====
+
+For example, with four lanes the passes take ``2 x 47 + 2 x 45 + 2 x 43``
+cycles in steps 0 to 2 and ``41 + 39 + 37 + 35`` in steps 3 to 6, which is
+422. The load is not overlapped with the previous group, since a lane's
+SRAMs hold one group.
+
+The group bus carries a group in about 66 cycles, so eight partitions need
+about 528 of every 734 cycles with four lanes. The bus has room, although a
+partition can wait for it while another group is loading. The workload run
+measures the figure that counts, the mean cycles per 8-layer group of the
+slowest partition between two counter snapshots.
+
+Cell budget
+-----------
+
+The budget for one partition with four lanes follows. The first synthesis
+checks it unit by unit, and its record in runs/ replaces these figures.
+
+===========================================================  ======
+Unit                                                         Cells
+===========================================================  ======
+qr_lane, 4 x 3,300                                           13,200
+qr_norm, with its reflector double buffer (1,344 flops)      5,500
+qr_loader                                                    1,500
+qr_seq                                                       1,200
+qr_rate                                                      1,500
+port registers and clock gates                               1,000
+total                                                        23,900
+===========================================================  ======
+
+The reflector buffer holds two reflectors of 24 elements at 28 bits, which
+is 1,344 flops. Three lanes would come to about 20,600 cells and two to
+about 17,300. LANES is set from the first synthesis to the value whose count
+comes nearest the specification's 27,000. If four lanes come out well over,
+we first look for waste unit by unit, since four lanes keep the cycle
+margin.
+
+The top
+-------
+
+The group bus is one shared grp_data, grp_first and grp_last with a
+grp_valid for each partition. From the ``ch_`` pins to the farthest
+partition's input register it takes at most five cycles, as the
+dispatcher's credits assume. The five register stages are these.
+
+1. ch_rx's port register beside the ``ch_`` pins.
+2. The dispatcher's output register in the hub.
+3. A register in the cross channel.
+4. A register in each spine.
+5. The partition's own input register.
+
+The longest path runs from the ``ch_`` pins to u_qr_5, about 400 um, so
+each of the four hops after the port register covers about 100 um.
+
+A header beat carries the slot, group id, ``K``, the last-of-slot flag and
+``X``. On the group bus the header also carries the pad flag and the input
+shift, so a register write takes effect from the next dispatched group.
+Slots, the sorter banks, malformed groups and the result record are
+specified in Interface, sections "Malformed groups" and "Slots and result
+lists".
+
+Clocks, modes and scan
+----------------------
+
+clk_core drives the partitions and the top's core logic. clk_fab drives only
+the register slave and its side of the crossing. Register accesses cross by
+a four-phase handshake with held data, and single bits by sync_2ff. No
+combinational path and no event pulse crosses, since every counter lives on
+clk_core.
+
+=====  ========  ========  =======  =======================================
+Mode   clk_core  clk_fab   scan_en  Use
+=====  ========  ========  =======  =======================================
+func   0.941 ns  2.0 ns    low      normal operation
+shift  10 ns     10 ns     high     scan shift at 100 MHz
+=====  ========  ========  =======  =======================================
+
+The two clocks are asynchronous to each other. Uncertainty is 28 ps for
+setup and 8 ps for hold in every mode.
+
+Each lane has one clock gate (cg_icg), enabled by the sequencer while the
+lane has a column in the current pass, and one more gates qr_norm and
+qr_rate between groups. Every gate is open while its domain is in reset, and
+its test enable is scan_en.
+
+Every flop is on a scan chain, and no chain mixes clock domains.
+
+========  ==========  ===================================================
+Chains    Clock       Contents
+========  ==========  ===================================================
+0 to 15   clk_core    chain ``2p + c`` runs through u_qr_p's chain ``c``
+                      and then through one sixteenth of the top's core
+                      flops
+16        clk_fab     the top's fab flops
+========  ==========  ===================================================
+
+A partition's 3,100 scan flops (the estimate) give two chains of about
+1,550. The top's own core flops, about 5,000 by the estimate, would make two
+or three long chains of their own that miss the 10% balance. We therefore
+share them out, about 300 to each partition chain on its way to the top's
+scan_out, and all sixteen clk_core chains come out near 1,850 flops. The
+clk_fab chain is short and stands on its own. A chain of 1,850 flops shifts
+in 18.5 us at 100 MHz.
+
+Resets
+------
+
+Each reset pin passes a two-flop synchronizer in its own domain. The
+synchronized core reset is pipelined to the partitions, and each partition
+registers its rst_core_n and derives its internal reset from it. ASAP7's
+scan flops have no asynchronous reset, so every flop has a synchronous reset
+or none. Every clock gate is open while its domain is in reset, so each flop
+behind a gate sees the reset. Each side of the crossing handshake is reset by
+its own reset or by the synchronized reset of the other domain.
+
+The minimum length of each reset and what it does are given in Interface,
+section "Resets". The core minimum of 32 cycles covers the two synchronizer
+stages, the reset pipeline to the farthest partition, two edges of every
+gated clock and the three fab cycles (6.4 core cycles) that the fab side
+needs to see the core reset.
+
+Floorplan
+---------
+
+The outline is an L, its bounding box less the north-east quarter where the
+channel estimator sits. The long leg runs along the south.
+
+::
+
+   y=320 +--------+----+--------+-----------+
+         | u_qr_6 | D  | u_qr_7 |    hub    |
+         |   R0   |    |   MY   |  ch_rx    |<- ch_* on the notch's
+         |        |    |        | dispatcher|   inner vertical edge
+   y=160 +--------+----+--------+-----------+----------------------------------------+
+         | regs  collector  sorter  res_tx     cross channel                          |
+         +--------+----+--------+---+--------+----+--------+---+--------+----+--------+
+         | u_qr_0 | A  | u_qr_1 |   | u_qr_2 | B  | u_qr_3 |   | u_qr_4 | C  | u_qr_5 |
+         |   R0   |    |   MY   |   |   R0   |    |   MY   |   |   R0   |    |   MY   |
+     y=0 +--------+----+--------+---+--------+----+--------+---+--------+----+--------+
+        x=0         ^                                                             x=500
+   ahb_* and irq    res_* on the south edge
+   on the west edge at the foot of spine A
+
+Partitions stand in facing pairs around a vertical spine, R0 on the left
+with its pins on its east edge and MY on the right. A spine carries the
+group bus, the result skid buffers, the clock and the reset. Between pairs
+the partitions stand back to back in plain channels of at most 12 um. Spine
+D stands over spine A, and the cross channel joins the spines to the hub,
+which holds ch_rx and the dispatcher next to the ``ch_`` pins. The
+collector, sorter and res_tx sit at the west end of the cross channel by the
+foot of spine A, and regs at the west end near the ``ahb_`` pins. u_qr_4
+and u_qr_5, at the end of the long leg, are farthest from both ports and set
+the worst context.
+
+The partition in R0:
+
+::
+
+   y=130 +-------+-------------------------+--------+
+         | SRAM  |                         |        |
+         | SRAM  | lane 3                  |        |
+         +-------+-------------------------+        |
+         | SRAM  |                         |        |
+         | SRAM  | lane 2                  | loader |
+         +-------+-------------------------+  and   |<- grp_, rate_, cfg_, stat_, scan_
+         |   qr_norm   qr_seq   qr_rate    |  port  |<- clk_core, mid-edge
+         +-------+-------------------------+  regs  |
+         | SRAM  |                         |        |
+         | SRAM  | lane 1                  |        |
+         +-------+-------------------------+        |
+         | SRAM  |                         |        |
+         | SRAM  | lane 0                  |        |
+     y=0 +-------+-------------------------+--------+
+        x=0                                        x=65
+
+The eight SRAMs stand flush with the west edge, two beside each lane band,
+mirrored so that their pins (all on one edge, on M4) face east into the
+lane. Lanes 0 to 3 are horizontal bands from south to north, and qr_norm,
+qr_seq and qr_rate sit between lanes 1 and 2, so the broadcast travels at
+most half the height to the register in each lane. qr_loader and the port
+registers sit at the east edge. In R0 every pin is on the east edge, with
+clk_core in the middle. The partition routes on M1 to M5.
+
+Sizes
+~~~~~
+
+The partition's outline comes from the first synthesis. The plan's
+estimate, which the first synthesis replaces, is derived as follows.
+
+===========================================================  ===========
+Item                                                         Estimate
+===========================================================  ===========
+27,000 cells, 3,100 of them scan flops                       3,200 um²
+eight SRAMs of 14.63 x 6.0 um                                702 um²
+cells and SRAMs at synthesis                                 3,900 um²
+with 15% growth (clock tree, repair and hold buffers)        4,485 um²
+outline at 54% utilization                                   8,306 um²
+chosen outline, 65 x 130 um                                  8,450 um²
+===========================================================  ===========
+
+The partition is tall and narrow so that three facing pairs fit the long
+leg, and its 201 signal pins spread along the 130 um east edge, about
+0.65 um apart, which M4's 48 nm pitch takes easily.
+
+The top's outline follows from the partition. The long leg holds six
+partitions (390 um), three spines of about 25 um and two plain channels of
+12 um, about 500 um in all. The height holds two rows of partitions
+(260 um), the cross channel and the edge margins, about 320 um. The
+bounding box is then about 500 x 320 um, with W close to 1.5 H, and the
+notch is about 250 x 160 um. The ``ch_`` port has 132 pins on the notch's
+160 um inner edge.
+
+Power
+-----
+
+The partition's grid uses M1 and M2 rails and M5 straps, and its supply pins
+are the M5 straps. The M5 straps cross the SRAM column and connect to the
+SRAMs' M4 supply straps. At the top, M6 and M7 straps join the partitions'
+M5 pins to a mesh on M8 and M9. The mesh is fed at points on the M9 straps
+every 50 um in each direction for each rail, which stand for the SoC's upper
+grid. Signals stay on M1 to M5 in the partition and on M1 to M7 at the top.
+
+The static drop allowed is 3% per rail. The drops of the two levels add, so
+we give 1% to the partition and 2% to the top. Each SRAM is taken at
+1.2 mW, 9.6 mW per partition and 76.8 mW for all 64.
+
+Timing budgets
+--------------
+
+The top's port budgets are fixed by the specification. They count from the
+mean clock arrival at the port registers.
+
+===============  ========  ========  =======
+Ports            Input     Output    Shift
+===============  ========  ========  =======
+ch_*             375 ps    375 ps    4.0 ns
+res_*            500 ps    500 ps    4.0 ns
+ahb_*, irq       900 ps    900 ps    4.0 ns
+===============  ========  ========  =======
+
+Every port is driven by a BUFx2_ASAP7_75t_R and loaded with 5 fF. A
+``ch_`` input leaves 941 - 375 - 28 = 538 ps inside the block for the wire
+and the register's setup, so the ch_rx port registers stand by the ``ch_``
+pins. An output on ``res_`` leaves 941 - 500 - 28 = 413 ps, so res_tx
+stands by the ``res_`` pins.
+
+Every partition port is registered right behind its pin, inputs and outputs
+alike, so one budget serves all eight instances. The partition's budgets are
+not fixed by the specification. We set them first from the worst placed
+context, which is u_qr_4 and u_qr_5, by placing the top with the
+partition's abstract. We then rebudget once from flat timing with extracted
+parasitics. The Rebudget record lists each port's flat slack for each
+instance, before and after, with the reason.
+
+Flat timing reads the final netlist and parasitics of both levels, each
+partition instance with its own ``read_spef -path``. It times setup at SS
+and hold at SS and FF, with 5% on-chip variation and 10% on the SRAMs, whose
+view is typical only, so SRAM figures are estimates. The top's clock tree
+allows for the partition's insertion delay from its views. Cells are LVT
+first, with SLVT where timing needs it, and SLVT stays at most 35% of the
+cells at each level.
+
+Verification
+------------
+
+The specification and a bit-exact Python model (``model/``) come before the
+RTL. The model follows Arithmetic step by step and the top's behaviour of
+Interface, and it writes the test cases into ``tests/cases/`` with its
+generator. An accuracy script compares the fixed-point rate with a
+double-precision QR of the same inputs.
+
+The self-checking testbench is written from the specification, and tests
+each partition where it stands, through the top. Its runs take under 40 s
+together.
+
+==============  ==========================================================
+Bench run       Contents
+==============  ==========================================================
+workload        A sustained stream of 8-layer groups. It prints
+                ``FIGURE group_cycles N`` from two counter snapshots, the
+                first after every partition has finished its first group,
+                and gives the activity for power.
+layers          Groups of every ``K`` from 1 to 8, bit-exact. It also runs
+                at LANES of 2, 3 and 4 before LANES is set.
+sigma           ``X`` at 0, 200, 256, 1,500 and ``2^32 - 1``, duplicate and
+                zero columns and full-scale inputs, at shifts 5 and 2.
+shiftwrite      SHIFT written while groups are in flight.
+backpressure    res_ready held low at random.
+registers       Every register across the crossing, the snapshot and the
+                interrupt.
+resets_core     The core reset alone, in mid-traffic and in every cycle of
+                a register transfer, then an access in the first cycle
+                after it ends.
+resets_fab      The same for the fab reset.
+resets_both     Both resets together from a random start.
+malformed       Bad ``K``, short, cut and long groups, beats outside a
+                group, a lost last-of-slot flag and empty slots.
+slots           A third slot waiting for a bank, a slot of 20 groups, and
+                equal rates.
+==============  ==========================================================
+
+The reset runs apply each reset at its minimum length.
+
+Our own scripts cover what the sign-off command does not measure.
+
+* Flat timing across both levels.
+* Partition utilization on the routed partition, plain channel widths and
+  the SLVT share.
+* The group bus, by counting its register stages in the netlist.
+* The reflector chain, by a stage count and the assertion in each lane.
+* A scan shift simulation through every chain.
+* A four-state reset simulation (Icarus) in which no control output is
+  unknown after reset.
+* In CI, a check of the placed design and the flow's settings against this
+  floorplan and scan plan (utilization, keep-outs, pin sides, macro
+  orientation, chains and routing layers).
+
+Sign-off
+--------
+
+``signoff`` is configured in ``signoff/`` for qr_engine and for gre_top,
+each including its limits. CI runs ``signoff run --only lock,design,bench``
+on both levels, with mutants once the bench passes and coverage from RTL
+freeze, the partition's flow through global placement, and
+``signoff run --early`` on both levels. ``make signoff`` rebuilds both
+levels from a clean checkout and runs the command and our scripts. The
+design is signed off when one such run gives SIGNOFF PASS at both levels and
+the scripts pass. Until then each miss stands in ``signoff/pending`` with
+its figure.
