@@ -129,8 +129,8 @@ beat, with res_last on the last record.
 
 The sorter has two banks, each a sorted list of up to 16 records. A bank is
 held by its slot from the slot's opening until the slot's last record is
-accepted on the result port. A header that opens a slot waits, with ch_ready low, until
-a bank is free. It waits at most until the oldest slot's groups have finished
+accepted on the result port. A header that opens a slot when no bank is free is taken
+into the receiver and waits there, with ch_ready low, until a bank is free. It waits at most until the oldest slot's groups have finished
 and its list has been accepted.
 
 Headers that fail the check still open and close slots as above, since their
@@ -187,7 +187,11 @@ scan_out[1:0]      out   scan chain outputs
 =================  ====  ======================================================
 
 Group bus header beat: bits 60:0 as on the channel port, bit 61 the pad flag,
-bits 63:62 the input shift less 2, stamped by the dispatcher. Data beats are
+bits 63:62 the input shift less 2, stamped by the dispatcher. The header
+leaves the hub before the receiver can know that its group will be cut
+short, so bit 61 is set only where the header beat itself carries ch_last.
+For a group cut short later the dispatcher tells the collector, which treats
+the result as padded whatever its padded bit says. Data beats are
 as on the channel port. The beats of a group come at least two cycles apart,
 and a partition gets a header only after it has pulsed grp_credit since its
 last group (the top starts with one credit for each partition after reset).
@@ -237,12 +241,15 @@ Offset   Name         Clock  Access  Fields
 0x004    STATUS       fab    RO      [0] core ready (core domain out of reset,
                                      synchronized)
 0x008    SHIFT        core   RW      [2:0] input shift, 2 to 5, reset 5. A
-                                     write of another value is ignored.
+                                     write whose bits [2:0] hold another
+                                     value is ignored.
 0x00C    SNAP         core   RW      write 1 to [0]: copy every counter to its
                                      snapshot at once. Read [0]: a snapshot
                                      has been taken since reset.
 0x010    IRQ_EN       core   RW      [2:0] enables for IRQ_STATUS, reset 0
-0x014    IRQ_STATUS   core   RW1C    [0] malformed group (BAD_HEADER, PADDED
+0x014    IRQ_STATUS   core   RW1C    an event in the cycle of a clearing
+                                     write keeps its bit set.
+                                     [0] malformed group (BAD_HEADER, PADDED
                                      or EXTRA_BEATS counted), [1] saturation,
                                      [2] a slot closed incomplete
 0x100    CYCLES_LO    core   RO      snapshot of the cycle counter [31:0]
@@ -282,7 +289,7 @@ rst_core_n      32 clk_core cycles    Clears the core domain: the receiver,
                                       dispatcher, partitions, collector,
                                       sorter, counters and core registers.
                                       ch_ready and res_valid are low from the
-                                      third clk_core edge after the pin falls
+                                      second clk_core edge after the pin falls
                                       until the domain has left reset. A group
                                       or list in flight is lost. The fab side
                                       sees STATUS[0] fall, answers core
@@ -300,7 +307,8 @@ cycles that the fab side needs to see the core reset (6.4 core cycles). The
 fab minimum covers its synchronizer and the core side's view of it.
 
 While the fab domain is in reset, ahb_hreadyout is high and ahb_hresp is
-OKAY, except after an address phase that selects the slave. The slave records
+OKAY, except after an address phase that selects the slave. A transfer whose
+data phase was under way when the reset began ends with OKAY and no effect. The slave records
 such an address phase even in reset, holds ahb_hreadyout low from then on,
 and ends the transfer with a two-cycle ERROR once the domain has left reset.
 The transfer has no effect. This covers a master that starts an access in
