@@ -137,8 +137,8 @@ the update pass, so the next step's reflector can never change a ``w`` in use.
 Rate
 ----
 
-``LOG2(V)`` of an unsigned 32-bit ``V > 0`` is a 21-bit value with 16
-fraction bits::
+``LOG2(V)`` of an unsigned 32-bit ``V > 0`` is a 22-bit value with 16
+fraction bits (it reaches exactly ``32 * 2^16`` for ``V`` near ``2^32``)::
 
     e  = 31 - clz32(V)
     F  = (V << (31 - e)) and (2^31 - 1)      (the 31 bits below the leading one)
