@@ -21,7 +21,19 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=layers +seed=2",
+      "+test=sigma +seed=3",
+      "+test=slots +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=registers +seed=6",
+      "+test=malformed +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_fab +seed=9",
+      "+test=reset_both +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=reset_both +seed=11 +verilator+rand+reset+1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/qr_model.py",
