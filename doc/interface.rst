@@ -270,7 +270,8 @@ of reset. A register write takes effect for groups dispatched after the
 write's data phase ends; a group already in flight keeps the shift stamped in
 its header.
 
-Unmapped offsets read as zero and ignore writes, with OKAY. An access with
+Unmapped offsets and reserved bits read as zero and ignore writes, with
+OKAY. Writes to ID and STATUS are ignored with OKAY. An access with
 ahb_hsize other than word ends with a two-cycle ERROR. An access to a core
 register while STATUS[0] is low ends with a two-cycle ERROR and has no
 effect. Reads have no side effects.
@@ -306,12 +307,15 @@ the farthest partition and two edges of every gated clock, plus the three fab
 cycles that the fab side needs to see the core reset (6.4 core cycles). The
 fab minimum covers its synchronizer and the core side's view of it.
 
-While the fab domain is in reset, ahb_hreadyout is high and ahb_hresp is
-OKAY, except after an address phase that selects the slave. A transfer whose
-data phase was under way when the reset began ends with OKAY and no effect. The slave records
-such an address phase even in reset, holds ahb_hreadyout low from then on,
-and ends the transfer with a two-cycle ERROR once the domain has left reset.
-The transfer has no effect. This covers a master that starts an access in
-the cycles between the pin's release and the end of the synchronized reset.
+While the fab domain is in reset, ahb_hreadyout is low and irq is low. The
+slave still records an address phase that selects it, taken on ahb_hready
+from another slave, and ends that transfer with a two-cycle ERROR once the
+domain has left reset. The transfer has no effect. This covers a master that
+starts an access in the cycles between the pin's release and the end of the
+synchronized reset. A transfer whose data phase was under way when the reset
+began ends with OKAY and no effect. Note that the AHB-Lite protocol asks a
+slave to hold HREADYOUT high during reset; this slave holds it low, which
+only extends a data phase that selects it.
+
 The first access after either reset ends is served normally once STATUS[0]
 is high.
