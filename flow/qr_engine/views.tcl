@@ -1,0 +1,26 @@
+# Abstract views of the routed partition, one corner a session
+
+# With several corners loaded, every view would get the slow corner's
+# clock-to-output, which hides hold misses at the top.
+set corner $::env(VIEW_CORNER)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set ::env(ABSTRACT_VIEWS) 1
+set ::clock_tree_built 1
+source $::env(QR_ENGINE_SDC)
+if {[file exists $::env(RESULTS_DIR)/6_final.spef]} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# write_timing_model includes the source latency in the model
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name qr_engine_$corner $::env(RESULTS_DIR)/qr_engine_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/qr_engine.lef

@@ -1,0 +1,48 @@
+include = "signoff/qr_engine.limits.toml"
+design = "designs/qr_engine.json"
+
+[files]
+synth = "build/qr_engine/main/results/asap7/qr_engine/base/1_2_yosys.v"
+odb = "build/qr_engine/main/results/asap7/qr_engine/base/6_final.odb"
+gds = "build/qr_engine/main/results/asap7/qr_engine/base/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qr_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qr_engine_shift.sdc"]
+
+# Port budgets, set from the worst placed context (see the rebudget record)
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan flop after the floorplan and stitches two chains after global placement"
