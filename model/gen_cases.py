@@ -163,10 +163,17 @@ def extremes(case, shift, slot, first_gid):
 def sigma():
     case = Case("sigma", "X = 0, 200, 256, 1500 and 2^32 - 1, duplicate and zero columns and full-scale "
                 "inputs: eight groups at shift 5 (slot 1), then SHIFT = 2 and the eight cases again "
-                "at shift 2 (slot 2).", seed=303)
+                "at shift 2 (slot 2), then sixteen 2-layer groups at shift 2 with X = 200 and 2^32 - 1 "
+                "in turn, so that every partition sees both (slot 3).", seed=303)
     extremes(case, 5, 1, 0x100)
     case.write_shift(2)
     extremes(case, 2, 2, 0x200)
+
+    # Every partition gets the noise extremes at shift 2, not just one of them
+    for index in range(16):
+        columns = case.channel(2, stored_amplitude=150.0, shift=2)
+        noise = 0xFFFFFFFF if index % 2 else 200
+        case.group(columns, noise, 0x300 + index, 3, lastg=index == 15)
     return case
 
 
@@ -267,16 +274,16 @@ def slots():
 
 def shiftwrite():
     case = Case("shiftwrite", "Four 8-layer groups at shift 5, then SHIFT = 3 while they are in flight, "
-                "then the same four channels again at shift 3, all in slot 40.", seed=606)
+                "then the same four channels and four more at shift 3, all in slot 40.", seed=606)
     channels = []
-    for index in range(4):
+    for index in range(8):
         columns = case.channel(8, stored_amplitude=100.0)
         channels.append((columns, case.noise_for(columns, 15.0)))
-    for index, (columns, noise) in enumerate(channels):
+    for index, (columns, noise) in enumerate(channels[:4]):
         case.group(columns, noise, 0x400 + index, 40, lastg=False)
     case.write_shift(3)
     for index, (columns, noise) in enumerate(channels):
-        case.group(columns, noise, 0x500 + index, 40, lastg=index == 3)
+        case.group(columns, noise, 0x500 + index, 40, lastg=index == 7)
     return case
 
 
