@@ -56,12 +56,12 @@ run_check cases_generated bash -c "python3 model/gen_cases.py && git diff --exit
 run_check engine_lanes tests/engine/run.sh
 
 # Sign-off: specification, design and bench at both levels
-run_check signoff_qr_engine_function signoff_run signoff/qr_engine.toml --only lock,design,bench,mutants --out $CI_WORK/signoff_qr_engine
-run_check signoff_gre_top_function signoff_run signoff/gre_top.toml --only lock,design,bench,mutants --out $CI_WORK/signoff_gre_top
+run_check signoff_qr_engine_function signoff_run signoff/qr_engine.toml -j 6 --only lock,design,bench,mutants --out $CI_WORK/signoff_qr_engine
+run_check signoff_gre_top_function signoff_run signoff/gre_top.toml -j 6 --only lock,design,bench,mutants --out $CI_WORK/signoff_gre_top
 
 # Top level synthesized with the partitions as black boxes, and its constraints
-run_check synth_gre_top make gre_top-synth GRE_TOP_WORK=$CI_WORK/gre_top
-run_check early_gre_top signoff_run signoff/gre_top.toml --early $CI_WORK/gre_top/results/asap7/gre_top/base/1_synth.v --out $CI_WORK/early_gre_top
+run_check synth_gre_top make gre_top-netlist GRE_TOP_WORK=$CI_WORK/gre_top
+run_check early_gre_top signoff_run signoff/gre_top.toml --early $CI_WORK/gre_top/results/asap7/gre_top/base/1_2_yosys.v --out $CI_WORK/early_gre_top
 
 # Partition placement, its constraints and its floorplan
 start=$SECONDS

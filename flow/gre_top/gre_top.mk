@@ -1,0 +1,70 @@
+# gre_top targets; each run of the top level lives in build/gre_top/RUN
+
+GRE_TOP_RUN ?= main
+GRE_TOP_CORES ?= 4
+GRE_TOP_WORK = build/gre_top/$(GRE_TOP_RUN)
+GRE_TOP_RESULTS = $(GRE_TOP_WORK)/results/asap7/gre_top/base
+# The partition's views: LEF and one Liberty file per corner
+QR_ENGINE_VIEWS ?= $(if $(QR_ENGINE_RESULTS),$(QR_ENGINE_RESULTS),build/qr_engine/main/results/asap7/qr_engine/base)
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line replaces it.
+# DFFHQx4 has no scan twin, and RVT serves only the ports' drivers.
+GRE_TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG* *_ASAP7_75t_R
+
+GRE_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/gre_top/config.mk \
+	WORK_HOME=$(GRE_TOP_WORK) NUM_CORES=$(GRE_TOP_CORES) QR_ENGINE_VIEWS=$(QR_ENGINE_VIEWS) \
+	DONT_USE_CELLS="$(GRE_TOP_DONT_USE)"
+
+.PHONY: gre_top-synth gre_top-floorplan gre_top-place gre_top-cts gre_top-route gre_top-final \
+	gre_top-early gre_top-floorplan-check gre_top-power-sources gre_top-signoff gre_top-picture \
+	gre_top-placed-timing
+
+gre_top-synth:
+	$(GRE_TOP_ORFS) synth
+
+gre_top-floorplan:
+	$(GRE_TOP_ORFS) floorplan
+
+gre_top-place:
+	$(GRE_TOP_ORFS) place
+
+gre_top-cts:
+	$(GRE_TOP_ORFS) cts
+
+gre_top-route:
+	$(GRE_TOP_ORFS) route
+
+gre_top-final:
+	$(GRE_TOP_ORFS) finish
+
+# Placed database against the floorplan; a perturbed copy must fail the same check
+gre_top-floorplan-check: gre_top-place
+	openroad -python -exit scripts/check_top_floorplan.py $(GRE_TOP_RESULTS)/3_place.odb
+	! openroad -python -exit scripts/check_top_floorplan.py $(GRE_TOP_RESULTS)/3_place.odb --perturb
+
+gre_top-early: gre_top-place
+	signoff run signoff/gre_top.toml --early $(GRE_TOP_RESULTS)/3_place.odb
+
+# Feed points for the ir check, from the supply mesh of the floorplan
+gre_top-power-sources:
+	GRE_TOP_ODB=$(GRE_TOP_RESULTS)/2_floorplan.odb GRE_TOP_POWER=signoff/gre_top.power.toml \
+	openroad -exit -no_init flow/gre_top/power_sources.tcl
+
+gre_top-signoff:
+	signoff run signoff/gre_top.toml
+
+# Picture of the placed top for the documents
+gre_top-picture:
+	GRE_TOP_ODB=$(GRE_TOP_RESULTS)/3_place.odb GRE_TOP_DEF=$(GRE_TOP_WORK)/3_place.def \
+	openroad -no_init -exit flow/gre_top/write_def.tcl
+	klayout -zz -r flow/gre_top/picture.py -rd layout=$(GRE_TOP_WORK)/3_place.def \
+	  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(QR_ENGINE_VIEWS)/qr_engine.lef" \
+	  -rd out=$(GRE_TOP_WORK)/3_place.png
+
+# Setup and hold of the placed top at both corners
+gre_top-placed-timing:
+	$(GRE_TOP_ORFS) run RUN_SCRIPT=flow/gre_top/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
+
+# The synthesized netlist alone, for the early sign-off in CI, where the partition has no views yet
+gre_top-netlist:
+	$(GRE_TOP_ORFS) $(GRE_TOP_RESULTS)/1_2_yosys.v

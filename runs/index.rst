@@ -1,0 +1,24 @@
+Runs
+====
+
+Every implementation run that decided something, newest last. Timing is at
+the slow corner (SS, 0.63 V, 100 C) at 0.941 ns with 5% derates and 28 ps of
+setup uncertainty. Placement figures use estimated parasitics and ideal
+clocks. Overflow and DRC counts come from global and detailed routing, which
+no run has reached yet.
+
+=========  =====  ===============  ========  =========  ==========  ========  =====  ===============
+Level      Run    Stage reached    WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC    Area
+=========  =====  ===============  ========  =========  ==========  ========  =====  ===============
+qr_engine  run1   detailed place   -28.4     -2,832     -13.8       not run   not    46.6% of
+                                                                              run    21,200 um2 core
+qr_engine  run2   detailed place   +26.7     0          -13.6       not run   not    45.4% of
+                                                                              run    21,200 um2 core
+=========  =====  ===============  ========  =========  ==========  ========  =====  ===============
+
+Hold before the clock tree is set by the SRAMs' 50 ps hold time and is
+repaired after the tree.
+
+Records:
+
+* `qr_engine: first synthesis and placement <qr_engine_placement.rst>`_
