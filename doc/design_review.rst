@@ -48,7 +48,7 @@ for none, and the test or run that covers it.
      - serious
      - The dispatcher stamps the shift into the header beat, so a write
        applies from the next dispatched group.
-     - Bench run shiftwrite.
+     - Bench run registers (the shiftwrite case).
    * - DR-5
      - A throughput figure taken from reset includes the start-up fill.
        With three lanes u_qr_7 gets its first header about 462 cycles in,
@@ -65,7 +65,7 @@ for none, and the test or run that covers it.
      - Every gate is open while its domain is in reset, and the minimum
        reset length covers two gated edges.
      - signoff gatesim from random and all-ones starts, the four-state
-       reset simulation and bench run resets_core.
+       reset simulation and bench run reset_core.
    * - DR-7
      - A fab reset alone after an odd number of accesses clears the request
        toggle, and the core takes it as a write of 0 to address 0. A core
@@ -75,7 +75,7 @@ for none, and the test or run that covers it.
        domain's synchronized reset. No fab request before the core-ready
        flag, ERROR while the core is in reset, and minimum reset lengths
        that cover both synchronizers and a round trip.
-     - Bench runs resets_core, resets_fab and resets_both.
+     - Bench runs reset_core, reset_fab and reset_both.
    * - DR-8
      - A dropped header with the last-of-slot flag leaves its slot open. A
        short group leaves a partition waiting for beats, and a long one is
@@ -166,7 +166,7 @@ for none, and the test or run that covers it.
      - serious
      - One copy of each control register, on clk_core, read and written
        through the handshake.
-     - Bench runs resets_core and resets_fab, which read SHIFT back and use
+     - Bench runs reset_core and reset_fab, which read SHIFT back and use
        it.
    * - R-5
      - A slot whose groups were all dropped or padded has no record to
@@ -180,4 +180,4 @@ for none, and the test or run that covers it.
      - serious
      - The slave records a selecting address phase during its reset and
        ends it with a two-cycle ERROR.
-     - Bench run resets_fab.
+     - Bench run reset_fab.

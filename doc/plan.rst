@@ -502,17 +502,34 @@ outline at 54% utilization                                   8,306 um²
 chosen outline, 65 x 130 um                                  8,450 um²
 ===========================================================  ===========
 
+The first synthesis replaced this estimate. It came to 72,852 cells and
+8,880 um² of standard cells (69,840 cells after the qr_norm rework), far
+above the 27,000 of the plan, mostly because each lane's three multipliers
+and qr_norm's buffer, broadcast multipliers and squarers cost two to four
+times their budgets. Scan adds 464 um², and with 15% growth and the SRAMs the
+54% target needs a core of 21,200 um². The partition is therefore
+103.248 x 207.36 um, with its core one M5 pitch and one row inside the die
+(runs record "qr_engine: first synthesis and placement"). We kept four
+lanes, since they keep the 64 SRAMs and the cycle margin, and the top's
+outline grows with the partition.
+
 The partition is tall and narrow so that three facing pairs fit the long
 leg, and its 201 signal pins spread along the 130 um east edge, about
 0.65 um apart, which M4's 48 nm pitch takes easily.
 
-The top's outline follows from the partition. The long leg holds six
-partitions (390 um), three spines of about 25 um and two plain channels of
-12 um, about 500 um in all. The height holds two rows of partitions
-(260 um), the cross channel and the edge margins, about 320 um. The
-bounding box is then about 500 x 320 um, with W close to 1.5 H, and the
-notch is about 250 x 160 um. The ``ch_`` port has 132 pins on the notch's
-160 um inner edge.
+The top's outline follows from the partition. With 103.248 x 207.36 um
+partitions, the long leg holds six partitions, three spines of 17.28 um and
+two plain channels of 4.32 um, and the height holds two rows of partitions
+and a cross channel of 25.92 um. The bounding box is 684.288 x 444.960 um
+(W/H 1.54), the notch is 342.14 x 207.36 um, and the L covers 233,534 um².
+The hub stands east of u_qr_7, under the notch's west half, with the ``ch_``
+pins on the notch's inner vertical edge (runs record "gre_top: first
+floorplan and placement").
+
+The result skid buffers sit together in the cross channel rather than at
+the spines. At the spines the collector's one-cycle grant had to cross the
+die and come back, while in the cross channel each result crosses once, from
+a registered partition output.
 
 Power
 -----
@@ -584,23 +601,23 @@ workload        A sustained stream of 8-layer groups. It prints
                 ``FIGURE group_cycles N`` from two counter snapshots, the
                 first after every partition has finished its first group,
                 and gives the activity for power.
-layers          Groups of every ``K`` from 1 to 8, bit-exact. It also runs
-                at LANES of 2, 3 and 4 before LANES is set.
+layers          Groups of every ``K`` from 1 to 8, bit-exact.
 sigma           ``X`` at 0, 200, 256, 1,500 and ``2^32 - 1``, duplicate and
                 zero columns and full-scale inputs, at shifts 5 and 2.
-shiftwrite      SHIFT written while groups are in flight.
-backpressure    res_ready held low at random.
-registers       Every register across the crossing, the snapshot and the
-                interrupt.
-resets_core     The core reset alone, in mid-traffic and in every cycle of
-                a register transfer, then an access in the first cycle
-                after it ends.
-resets_fab      The same for the fab reset.
-resets_both     Both resets together from a random start.
-malformed       Bad ``K``, short, cut and long groups, beats outside a
-                group, a lost last-of-slot flag and empty slots.
 slots           A third slot waiting for a bank, a slot of 20 groups, and
                 equal rates.
+backpressure    res_ready held low at random and for long stretches.
+registers       Every register across the crossing, the snapshot, the
+                interrupt, and SHIFT written while groups are in flight.
+malformed       Bad ``K``, short, cut and long groups, beats outside a
+                group, a lost last-of-slot flag and empty slots.
+reset_core      The core reset alone, in mid-traffic and in every cycle of
+                a register transfer, then an access in the first cycle
+                after it ends.
+reset_fab       The same for the fab reset, and an address phase during
+                it.
+reset_both      Both resets together, from a random and from an all-ones
+                start (two runs).
 ==============  ==========================================================
 
 The reset runs apply each reset at its minimum length.

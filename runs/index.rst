@@ -7,14 +7,13 @@ setup uncertainty. Placement figures use estimated parasitics and ideal
 clocks. Overflow and DRC counts come from global and detailed routing, which
 no run has reached yet.
 
-=========  =====  ===============  ========  =========  ==========  ========  =====  ===============
-Level      Run    Stage reached    WNS (ps)  TNS (ps)   Hold (ps)   Overflow  DRC    Area
-=========  =====  ===============  ========  =========  ==========  ========  =====  ===============
-qr_engine  run1   detailed place   -28.4     -2,832     -13.8       not run   not    46.6% of
-                                                                              run    21,200 um2 core
-qr_engine  run2   detailed place   +26.7     0          -13.6       not run   not    45.4% of
-                                                                              run    21,200 um2 core
-=========  =====  ===============  ========  =========  ==========  ========  =====  ===============
+=========  ======  ==============  ========  ========  =========  ========  =======  ==========================================
+Level      Run     Stage reached   WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area
+=========  ======  ==============  ========  ========  =========  ========  =======  ==========================================
+qr_engine  run1    detailed place  -28.4     -2,832    -13.8      not run   not run  46.6% of 21,200 um2 core
+qr_engine  run2    detailed place  +26.7     0         -13.6      not run   not run  45.4% of 21,200 um2 core
+gre_top    early2  detailed place  -38.2     -93.8     +12.4      not run   not run  L of 233,534 um2, early partition abstract
+=========  ======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Hold before the clock tree is set by the SRAMs' 50 ps hold time and is
 repaired after the tree.
@@ -22,3 +21,4 @@ repaired after the tree.
 Records:
 
 * `qr_engine: first synthesis and placement <qr_engine_placement.rst>`_
+* `gre_top: first floorplan and placement <gre_top_placement.rst>`_

@@ -3,8 +3,6 @@
 # (The placer's fences fail on this L-shaped core: each fence is charged the notch's area.)
 source flow/gre_top/plan.tcl
 
-set dbu [$block getDbUnitsPerMicron]
-
 # Free intervals: for each row inside a box, the stretches that no placed instance covers
 proc free_rows {block box} {
   lassign $box x0 y0 x1 y1
@@ -120,7 +118,6 @@ proc to_dbu {microns} { return [ord::microns_to_dbu $microns] }
 
 # Spines: each group-bus register beside the partition pins that it drives. The status registers
 # (credit, floor, saturation) are left to the placer, which keeps them beside the counters' adders.
-set placed 0
 foreach spine $spine_x index {0 1 2 3} {
   lassign $spine pair x0 x1
   set y0 [expr {$pair eq "D" ? $north_y : $edge}]
@@ -147,7 +144,6 @@ foreach spine $spine_x index {0 1 2 3} {
     incr count
   }
   utl::info FLW 812 "spine $pair: $count registers placed"
-  incr placed $count
 }
 
 # Cross channel stage where the channel meets spine B, the nearest point to the hub and to all
@@ -196,7 +192,6 @@ foreach entry [lsort -dictionary -index 0 $skids] {
 }
 utl::info FLW 812 "result skids: [llength $skids] registers placed"
 
-
 # The core reset synchronizer's output gates res_valid and ch_ready through logic alone, and their
 # pins stand about 470 um apart: it goes into the cross channel, at the point along the way that
 # splits the distance as the two ports' budgets leave time (500 ps out of a cycle, 375 ps out).
@@ -205,7 +200,7 @@ set channel_pin [lindex [[$block findBTerm ch_ready] getBPins] 0]
 set result_box [$result_pin getBBox]
 set channel_box [$channel_pin getBBox]
 set share [expr {(941.0 - 500) / ((941.0 - 500) + (941.0 - 375))}]
-set target_x [expr {[$result_box xMin] + $share * ([$channel_box xMin] - [$result_box xMin])}]
+set target_x [expr {int([$result_box xMin] + $share * ([$channel_box xMin] - [$result_box xMin]))}]
 set target_y [expr {[to_dbu [expr {($cross_y0 + $north_y) / 2.0}]]}]
 set box [lmap value [list $edge $cross_y0 [expr {$die_w - $edge}] $north_y] { to_dbu $value }]
 set rows [free_rows $block $box]
