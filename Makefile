@@ -76,16 +76,29 @@ views-early-qr_engine:
 	    VIEW_CORNER=$$corner VIEW_STAGE=4_cts VIEW_DIR=$(QR_ENGINE_EARLY_VIEWS) || exit 1; \
 	done
 
-# ECO on the routed partition in the flow variant eco: repair against
-# extracted parasitics, incremental routing, then the finish stage and GDS
+# ECO on the routed partition in the flow variant eco: the rebudgeted
+# constraints and a hold margin for the flat context, repaired against
+# extracted parasitics, incremental routing, then the finish stage, GDS and
+# the views. Run main was routed with the first budgets; from here on the
+# variant reads the partition's final constraint set.
 QR_ENGINE_ECO = $(QR_ENGINE_WORK)/results/asap7/qr_engine/eco
-.PHONY: eco-qr_engine
+QR_ENGINE_ECO_SDC = constraints/qr_engine_func.sdc
+# Flat timing read hold inside the partition 9.6 ps worse than alone
+QR_ENGINE_ECO_HOLD_MARGIN ?= 15
+QR_ENGINE_ECO_FLOW = $(QR_ENGINE_FLOW) FLOW_VARIANT=eco SDC_FILE=$(QR_ENGINE_ECO_SDC) QR_ENGINE_SDC=$(QR_ENGINE_ECO_SDC)
+.PHONY: eco-qr_engine views-eco-qr_engine
 eco-qr_engine:
 	mkdir -p $(QR_ENGINE_ECO)
 	cp $(QR_ENGINE_RESULTS)/5_route.odb $(QR_ENGINE_ECO)/5_3_routed.odb
 	cp $(QR_ENGINE_RESULTS)/5_route.sdc $(QR_ENGINE_ECO)/5_route.sdc
-	$(QR_ENGINE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SDC=constraints/qr_engine_func.sdc
-	$(QR_ENGINE_FLOW) FLOW_VARIANT=eco do-finish do-gds
+	$(QR_ENGINE_ECO_FLOW) run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SDC=$(QR_ENGINE_ECO_SDC) HOLD_SLACK_MARGIN=$(QR_ENGINE_ECO_HOLD_MARGIN)
+	$(QR_ENGINE_ECO_FLOW) do-finish do-gds
+
+views-eco-qr_engine:
+	for corner in slow typical fast; do \
+	  $(QR_ENGINE_ECO_FLOW) run RUN_SCRIPT=flow/qr_engine/views.tcl RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner || exit 1; \
+	done
 
 # Both levels from a clean checkout to GDS, sign-off and the own checks
 .PHONY: signoff

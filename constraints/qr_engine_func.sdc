@@ -1,4 +1,9 @@
 # qr_engine, functional mode (ps, fF)
+#
+# The partition's constraint set, with the port budgets rebudgeted once from
+# flat timing (Partition port budgets, Proposed budgets). Sign-off, the
+# partition's views and the ECO stage read it; the routed database of run main
+# was built with the first budgets (qr_engine_func_first.sdc).
 
 # clk_core
 create_clock -name clk_core -period 941 [get_ports clk_core]
@@ -35,14 +40,22 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-# Group bus and result handshake from the spine registers
-set spine_inputs [get_ports {grp_valid grp_first grp_last grp_data[*] rate_ready}]
-set_input_delay {*}$outside -max 470 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+# Each budget moves so that the worst instance's top and partition sides keep
+# equal shares of the flat slack. A negative minimum lets the data arrive
+# before the mean clock arrival, where the partition had the larger share of
+# the hold slack.
+
+# Group bus from the spine registers
+set_input_delay {*}$outside -max 485 [get_ports {grp_valid grp_first grp_last grp_data[*]}]
+set_input_delay {*}$outside -min -10 [get_ports {grp_valid grp_first grp_last grp_data[*]}]
+
+# Result handshake, from the collector's skid buffer in the spine
+set_input_delay {*}$outside -max 425 [get_ports rate_ready]
+set_input_delay {*}$outside -min -10 [get_ports rate_ready]
 
 # Reset, from the last stage of the top's reset pipeline in the spine
 set_input_delay {*}$outside -max 470 [get_ports rst_core_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_core_n]
+set_input_delay {*}$outside -min -15 [get_ports rst_core_n]
 
 # Instance number
 # cfg_id is tied by the top and never changes, but it is timed like the
@@ -56,12 +69,15 @@ set_input_delay {*}$outside -min 0 [get_ports {cfg_id[*]}]
 # and clock gate may use the whole period; its hold bound stays.
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-set_input_delay {*}$outside -max 470 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 470 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 630 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -15 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 460 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -30 [get_ports {scan_out[*]}]
 
-# Results, credit and counter events to the spine registers
-set spine_outputs [get_ports {grp_credit rate_valid rate_data[*] stat_sat[*] stat_floor}]
-set_output_delay {*}$outside -max 470 $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
+# Results and credit to the spine registers of the dispatcher and the collector
+set_output_delay {*}$outside -max 675 [get_ports {grp_credit rate_valid rate_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {grp_credit rate_valid rate_data[*]}]
+
+# Counter events to a spine register ahead of the counters
+set_output_delay {*}$outside -max 430 [get_ports {stat_sat[*] stat_floor}]
+set_output_delay {*}$outside -min -30 [get_ports {stat_sat[*] stat_floor}]

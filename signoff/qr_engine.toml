@@ -1,10 +1,12 @@
 include = "signoff/qr_engine.limits.toml"
 design = "designs/qr_engine.json"
 
+# Run main's routed database after the ECO stage (make eco-qr_engine), which
+# applied the rebudgeted constraints
 [files]
 synth = "build/qr_engine/main/results/asap7/qr_engine/base/1_2_yosys.v"
-odb = "build/qr_engine/main/results/asap7/qr_engine/base/6_final.odb"
-gds = "build/qr_engine/main/results/asap7/qr_engine/base/6_final.gds"
+odb = "build/qr_engine/main/results/asap7/qr_engine/eco/6_final.odb"
+gds = "build/qr_engine/main/results/asap7/qr_engine/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x28"
@@ -29,11 +31,47 @@ sdc = ["constraints/qr_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/qr_engine_shift.sdc"]
 
-# Port budgets, set from the worst placed context (see the rebudget record)
+# Port budgets, rebudgeted once from flat timing (see the rebudget record);
+# each entry is the SDC's budget for its group, the first that matches binds
 [[timing.port]]
 name = ["scan_en"]
 modes = ["func"]
 input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["grp_valid", "grp_first", "grp_last", "grp_data*"]
+modes = ["func"]
+input_ns = [-0.01, 0.485]
+
+[[timing.port]]
+name = ["rate_ready"]
+modes = ["func"]
+input_ns = [-0.01, 0.425]
+
+[[timing.port]]
+name = ["rst_core_n"]
+modes = ["func"]
+input_ns = [-0.015, 0.47]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.015, 0.63]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.03, 0.46]
+
+[[timing.port]]
+name = ["grp_credit", "rate_valid", "rate_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.675]
+
+[[timing.port]]
+name = ["stat_sat*", "stat_floor"]
+modes = ["func"]
+output_ns = [-0.03, 0.43]
 
 [[timing.port]]
 name = ["*"]

@@ -75,3 +75,5 @@ global_connect
 check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The finish stage reads the constraints that the ECO repaired against
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -23,6 +23,8 @@ export QR_ENGINE_LEF ?= $(QR_ENGINE_VIEWS)/qr_engine.lef
 export QR_ENGINE_LIB_SLOW ?= $(QR_ENGINE_VIEWS)/qr_engine_slow.lib
 export QR_ENGINE_LIB_FAST ?= $(QR_ENGINE_VIEWS)/qr_engine_fast.lib
 export ADDITIONAL_LEFS = $(QR_ENGINE_LEF)
+# The routed partition's layout, SRAMs included, is merged into the top's GDS
+export ADDITIONAL_GDS = $(QR_ENGINE_VIEWS)/6_final.gds
 # Synthesis takes the partition as a black box from its RTL: a Liberty cell has no LANES
 # parameter, which the RTL's instances carry. Timing reads its views per corner below.
 export SYNTH_BLACKBOXES = qr_engine

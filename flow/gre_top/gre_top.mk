@@ -1,13 +1,18 @@
 # gre_top targets; each run of the top level lives in build/gre_top/RUN
 
+GRE_TOP_SDC = constraints/gre_top_func.sdc
+
 GRE_TOP_RUN ?= main
 GRE_TOP_CORES ?= 4
 GRE_TOP_WORK = build/gre_top/$(GRE_TOP_RUN)
 GRE_TOP_RESULTS = $(GRE_TOP_WORK)/results/asap7/gre_top/base
 # The partition's views: LEF and one Liberty file per corner. Synthesis, floorplan and
 # placement take the early views written from the partition's built tree, whose pins
-# and outline are the routed partition's; the tree and everything after take the final views.
-QR_ENGINE_VIEWS ?= $(if $(QR_ENGINE_RESULTS),$(QR_ENGINE_RESULTS),build/qr_engine/main/results/asap7/qr_engine/base)
+# and outline are the routed partition's. The tree and routing took the views of the
+# partition's routed run main; the finish stage, the ECO and sign-off take those of its
+# ECO stage (the rebudgeted constraints), whose LEF is the same.
+QR_ENGINE_VIEWS ?= $(if $(QR_ENGINE_WORK),$(QR_ENGINE_WORK),build/qr_engine/main)/results/asap7/qr_engine/eco
+GRE_TOP_ROUTE_VIEWS ?= $(if $(QR_ENGINE_RESULTS),$(QR_ENGINE_RESULTS),build/qr_engine/main/results/asap7/qr_engine/base)
 GRE_TOP_PLACE_VIEWS ?= $(if $(QR_ENGINE_EARLY_VIEWS),$(QR_ENGINE_EARLY_VIEWS),build/qr_engine/main/early_views)
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line replaces it.
@@ -18,7 +23,7 @@ GRE_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 	WORK_HOME=$(GRE_TOP_WORK) NUM_CORES=$(GRE_TOP_CORES) QR_ENGINE_VIEWS=$(QR_ENGINE_VIEWS) \
 	DONT_USE_CELLS="$(GRE_TOP_DONT_USE)"
 
-.PHONY: gre_top-synth gre_top-floorplan gre_top-place gre_top-cts gre_top-route gre_top-final \
+.PHONY: gre_top-synth gre_top-floorplan gre_top-place gre_top-cts gre_top-route gre_top-droute gre_top-final gre_top-eco \
 	gre_top-early gre_top-floorplan-check gre_top-power-sources gre_top-signoff gre_top-picture \
 	gre_top-placed-timing gre_top-scan-check
 
@@ -34,14 +39,32 @@ gre_top-place:
 # From the tree on, each stage runs on its own: the final views are newer than the
 # placed database, and make would otherwise start again from the floorplan.
 gre_top-cts:
-	$(GRE_TOP_ORFS) do-cts
+	$(GRE_TOP_ORFS) QR_ENGINE_VIEWS=$(GRE_TOP_ROUTE_VIEWS) do-cts
 
 gre_top-route:
-	$(GRE_TOP_ORFS) do-route
+	$(GRE_TOP_ORFS) QR_ENGINE_VIEWS=$(GRE_TOP_ROUTE_VIEWS) do-route
+
+# Detailed routing, fill and the routed copy from the saved global-route database
+gre_top-droute:
+	$(GRE_TOP_ORFS) QR_ENGINE_VIEWS=$(GRE_TOP_ROUTE_VIEWS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 gre_top-final:
 	$(GRE_TOP_ORFS) do-finish
 	$(GRE_TOP_ORFS) do-gds
+
+# ECO on the routed top in the flow variant eco: the last misses repaired against
+# extracted parasitics and the partition's final views, incremental routing, then
+# the finish stage and GDS (flow/eco/eco.tcl)
+GRE_TOP_ECO = $(GRE_TOP_WORK)/results/asap7/gre_top/eco
+GRE_TOP_ECO_HOLD_MARGIN ?= 5
+gre_top-eco:
+	mkdir -p $(GRE_TOP_ECO)
+	cp $(GRE_TOP_RESULTS)/5_route.odb $(GRE_TOP_ECO)/5_3_routed.odb
+	cp $(GRE_TOP_RESULTS)/5_route.sdc $(GRE_TOP_ECO)/5_route.sdc
+	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN)
+	$(GRE_TOP_ORFS) FLOW_VARIANT=eco do-finish
+	$(GRE_TOP_ORFS) FLOW_VARIANT=eco do-gds
 
 # Placed database against the floorplan; a perturbed copy must fail the same check
 gre_top-floorplan-check: gre_top-place

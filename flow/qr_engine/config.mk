@@ -12,7 +12,8 @@ export VERILOG_FILES = rtl/cg_icg.sv rtl/sram_64x28.sv \
                        rtl/qr_rsqrt_table.sv rtl/qr_log2_table.sv \
                        rtl/qr_norm.sv rtl/qr_rate.sv rtl/qr_lane.sv \
                        rtl/qr_seq.sv rtl/qr_loader.sv rtl/qr_engine.sv
-export SDC_FILE           = constraints/qr_engine_func.sdc
+# Run main was built with the first budgets; the ECO stage reads the final set
+export SDC_FILE           = constraints/qr_engine_func_first.sdc
 export SYNTH_HDL_FRONTEND = slang
 
 # Slow corner for mapping; the platform defaults to the fast one.
