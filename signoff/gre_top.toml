@@ -4,7 +4,7 @@ patience = 3
 
 [vars]
 run = "build/gre_top/main/results/asap7/gre_top/base"
-views = "build/qr_engine/main/results/asap7/qr_engine/eco"
+views = "build/qr_engine/main/results/asap7/qr_engine/base"
 
 [files]
 synth = "$run/1_2_yosys.v"

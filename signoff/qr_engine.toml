@@ -1,12 +1,12 @@
 include = "signoff/qr_engine.limits.toml"
 design = "designs/qr_engine.json"
 
-# Run main's routed database after the ECO stage (make eco-qr_engine), which
-# applied the rebudgeted constraints
+# Run main's routed layout, built with the first budgets, is signed off against
+# the rebudgeted constraint set, which it meets unchanged
 [files]
 synth = "build/qr_engine/main/results/asap7/qr_engine/base/1_2_yosys.v"
-odb = "build/qr_engine/main/results/asap7/qr_engine/eco/6_final.odb"
-gds = "build/qr_engine/main/results/asap7/qr_engine/eco/6_final.gds"
+odb = "build/qr_engine/main/results/asap7/qr_engine/base/6_final.odb"
+gds = "build/qr_engine/main/results/asap7/qr_engine/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x28"

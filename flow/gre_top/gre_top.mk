@@ -8,11 +8,10 @@ GRE_TOP_WORK = build/gre_top/$(GRE_TOP_RUN)
 GRE_TOP_RESULTS = $(GRE_TOP_WORK)/results/asap7/gre_top/base
 # The partition's views: LEF and one Liberty file per corner. Synthesis, floorplan and
 # placement take the early views written from the partition's built tree, whose pins
-# and outline are the routed partition's. The tree and routing took the views of the
-# partition's routed run main; the finish stage, the ECO and sign-off take those of its
-# ECO stage (the rebudgeted constraints), whose LEF is the same.
-QR_ENGINE_VIEWS ?= $(if $(QR_ENGINE_WORK),$(QR_ENGINE_WORK),build/qr_engine/main)/results/asap7/qr_engine/eco
-GRE_TOP_ROUTE_VIEWS ?= $(if $(QR_ENGINE_RESULTS),$(QR_ENGINE_RESULTS),build/qr_engine/main/results/asap7/qr_engine/base)
+# and outline are the routed partition's; the tree and everything after take the final
+# views of the partition's routed run main.
+QR_ENGINE_VIEWS ?= $(if $(QR_ENGINE_RESULTS),$(QR_ENGINE_RESULTS),build/qr_engine/main/results/asap7/qr_engine/base)
+GRE_TOP_ROUTE_VIEWS ?= $(QR_ENGINE_VIEWS)
 GRE_TOP_PLACE_VIEWS ?= $(if $(QR_ENGINE_EARLY_VIEWS),$(QR_ENGINE_EARLY_VIEWS),build/qr_engine/main/early_views)
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line replaces it.
