@@ -4,6 +4,9 @@
 # variant's 5_route.odb, from which the finish stage goes on.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_routed.odb 5_route.sdc
+# The flow's stages each set the cells that repair may not use; so does the ECO
+# (a run without it filled the hold repair with HB4xp67_ASAP7_75t_R)
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 
