@@ -20,15 +20,28 @@ foreach corner {slow fast} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Cells and placements before the repair
+# Cells, placements and nets before the repair
 set block [ord::get_db_block]
 set before {}
+set before_nets {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend names [$net getName]
+    }
+  }
+  if {![[$inst getMaster] isFiller]} {
+    dict set before_nets [$inst getName] $names
+  }
 }
 
 remove_fillers
 global_route -start_incremental
+# Slew and capacitance first (long wires that only extraction shows), then timing
+repair_design_helper
 repair_timing_helper
 
 # Only new and resized cells move in legalization
@@ -51,8 +64,22 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells added or changed"
 
-# Wires of every net on a changed cell are routed again
+# Wires of every net on a changed cell are routed again, and of every net
+# that a removed buffer was on
 set nets {}
+set removed 0
+dict for {name names} $before_nets {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+    foreach net_name $names {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} {
+        dict set nets $net_name $net
+      }
+    }
+  }
+}
+puts "eco: $removed cells removed"
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -70,4 +70,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/gre_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
-export PRE_FINAL_REPORT_TCL = flow/gre_top/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = flow/gre_top/pre_final_report.tcl

@@ -81,13 +81,15 @@ gre_top-power-sources:
 gre_top-signoff:
 	signoff run signoff/gre_top.toml
 
-# Picture of the placed top for the documents
+# Picture of the placed top for the documents; GRE_TOP_PICTURE_STAGE=6_final shows the
+# routed top's signal wires
+GRE_TOP_PICTURE_STAGE ?= 3_place
 gre_top-picture:
-	GRE_TOP_ODB=$(GRE_TOP_RESULTS)/3_place.odb GRE_TOP_DEF=$(GRE_TOP_WORK)/3_place.def \
+	GRE_TOP_ODB=$(GRE_TOP_RESULTS)/$(GRE_TOP_PICTURE_STAGE).odb GRE_TOP_DEF=$(GRE_TOP_WORK)/$(GRE_TOP_PICTURE_STAGE).def \
 	openroad -no_init -exit flow/gre_top/write_def.tcl
-	klayout -zz -r flow/gre_top/picture.py -rd layout=$(GRE_TOP_WORK)/3_place.def \
+	klayout -zz -r flow/gre_top/picture.py -rd layout=$(GRE_TOP_WORK)/$(GRE_TOP_PICTURE_STAGE).def \
 	  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(QR_ENGINE_VIEWS)/qr_engine.lef" \
-	  -rd out=$(GRE_TOP_WORK)/3_place.png
+	  -rd routed=$(if $(filter 3_place,$(GRE_TOP_PICTURE_STAGE)),,1) -rd out=$(GRE_TOP_WORK)/$(GRE_TOP_PICTURE_STAGE).png
 
 # Setup and hold of the placed top at both corners
 gre_top-placed-timing:
