@@ -91,6 +91,7 @@ eco-qr_engine:
 	mkdir -p $(QR_ENGINE_ECO)
 	cp $(QR_ENGINE_RESULTS)/5_route.odb $(QR_ENGINE_ECO)/5_3_routed.odb
 	cp $(QR_ENGINE_RESULTS)/5_route.sdc $(QR_ENGINE_ECO)/5_route.sdc
+	$(QR_ENGINE_ECO_FLOW) run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(QR_ENGINE_ECO_FLOW) run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SDC=$(QR_ENGINE_ECO_SDC) HOLD_SLACK_MARGIN=$(QR_ENGINE_ECO_HOLD_MARGIN)
 	$(QR_ENGINE_ECO_FLOW) do-finish do-gds

@@ -80,3 +80,39 @@ was too much: the repair changed 9,272 cells (+4.5% area, nearly all hold
 buffers) and left 15,708 nets to route again; that routing was stopped in
 its first pass to give the partition's sign-off run the machine. The next trial takes a margin of about 15 ps, enough
 for the 9.6 ps that flat timing lost, and signoff on the eco variant.
+
+Rebudget and the second ECO trials
+----------------------------------
+
+The rebudget (doc/rebudget.rst, from flat run grt) moved every port budget
+so that the worst instance's top and partition sides keep equal shares of
+the flat slack. ``make eco-qr_engine`` then ran the ECO stage with the
+rebudgeted constraints (constraints/qr_engine_func.sdc) and a 15 ps hold
+margin on a copy of run main's routed database.
+
+* First trial: the extracted database read hold -14.9 ps at
+  beat_data[100] (behind grp_data[100]). The proposal had taken each
+  group's minimum budget from the corner that gave the lowest value, the
+  slow one, where the partition's hold share is largest (grp bus: 70 ps
+  against 21 at the fast corner), so it asked the partition for 30 ps it
+  did not have. scripts/rebudget.py now takes the corner that binds (the
+  highest of the per-corner minima); the minima moved from -30/-35/-40/-25
+  to -10/-10/-15/-15 on the inputs and from -20/-60/-75 to 0/-30/-30 on the
+  outputs. The trial was stopped.
+* Second trial, corrected budgets: before any repair run main's routed
+  database read setup +22.2 ps and hold +4.1 ps (u_seq/positions[1]/SI,
+  a shift path that the flow times with scan_en free) against the
+  rebudgeted constraints, so the layout meets the new budgets unchanged.
+  The partition is therefore signed off on run main's layout with the
+  rebudgeted set (runs/signoff.rst).
+* The same trial's hold repair added 235 cells, all HB4xp67_ASAP7_75t_R:
+  the ECO script had not set the flow's dont-use list, which bars RVT and
+  the *xp* cells. flow/eco/eco.tcl now sets it.
+* Its incremental detailed routing of the 466 nets on those cells went from
+  0 violations at 20% of the first pass to 757,877 at 30%, at 24 GB of
+  memory, with markers on the scan-enable buffer net net5845; it was stopped
+  to protect the top's detailed routing on the same machine. A fresh session
+  from the repaired database reached 20% of the first pass with 0 violations
+  and 18 GB and was stopped for the same reason. Whether the run-away came
+  from the barred cells is not known; no ECO trial with the dont-use list has
+  been routed yet.

@@ -7,7 +7,7 @@ qr_engine,core_area_um2,21175.1
 qr_engine,die_area_um2,21409.5
 qr_engine,excepted_endpoints,0
 qr_engine,exceptions,2
-qr_engine,hold_slack_ns,0.008551
+qr_engine,hold_slack_ns,0.004352
 qr_engine,period_ns,0.941
 qr_engine,power_mw,45.4841
 qr_engine,setup_slack_ns,0.022237

@@ -479,6 +479,8 @@ def build(options):
         lines += [heading("Budgets after the rebudget", "-"), ""]
         lines += [f"These are the budgets of run {names['after']}.", ""]
         lines += [table(header, budget_rows("after", "after")), ""]
+        if reasons["text"].get("after_notes", "").strip():
+            lines += [reasons["text"]["after_notes"].strip(), ""]
     else:
         lines += [heading("Budgets after the rebudget", "-"), ""]
         lines += ["No flat run after a rebudget has been made yet.", ""]

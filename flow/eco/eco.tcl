@@ -10,10 +10,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 
-# Extracted parasitics, one rule set for both corners. Extraction annotates
-# one corner only, so its SPEF is read into each.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_routed.spef
+# Extracted parasitics (flow/eco/extract.tcl, in a session of its own), one
+# rule set for both corners, so its SPEF is read into each.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_routed.spef
 }

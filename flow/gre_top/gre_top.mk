@@ -60,6 +60,7 @@ gre_top-eco:
 	mkdir -p $(GRE_TOP_ECO)
 	cp $(GRE_TOP_RESULTS)/5_route.odb $(GRE_TOP_ECO)/5_3_routed.odb
 	cp $(GRE_TOP_RESULTS)/5_route.sdc $(GRE_TOP_ECO)/5_route.sdc
+	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN)
 	$(GRE_TOP_ORFS) FLOW_VARIANT=eco do-finish
