@@ -23,6 +23,22 @@ lib = { slow = "$views/qr_engine_slow.lib", typical = "$views/qr_engine_typical.
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
+# Outputs and inputs that the specification fixes or leaves unread
+[[allow]]
+what = "constant_output"
+names = ["res_data[50]", "res_data[51]", "res_data[52]", "res_data[53]", "res_data[54]", "res_data[55]", "res_data[56]", "res_data[57]", "res_data[58]", "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]"]
+reason = "bits 63:50 of the result record are zero by the specification (interface specification, result record)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "only word accesses are accepted, so the byte offset is not read, and NONSEQ and SEQ are taken alike, so only htrans[1] is read (interface specification, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every writable register field (shift, interrupt enable and clear, snapshot) is three bits wide at most, so write data above bit 2 is ignored, as reserved bits are (interface specification, Registers)"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gre_top_func.sdc"]

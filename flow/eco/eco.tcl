@@ -54,6 +54,20 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+# A new cell that abuts a locked one can leave a pin of either without an
+# access point (DRT-1231 on a scan flop's SE, with the nets around it routed
+# again): new and resized cells keep one site from their neighbours
+set padded {}
+foreach inst $changed {
+  set cell [sta::find_instance [$inst getName]]
+  if {$cell ne "NULL" && $cell ne ""} {
+    lappend padded $cell
+  }
+}
+puts "eco: [llength $padded] cells padded"
+if {[llength $padded] > 0} {
+  set_placement_padding -instances $padded -left 1 -right 1
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -86,6 +100,36 @@ foreach inst $changed {
     }
   }
 }
+# A new or resized cell can take the access points of its neighbours' pins,
+# and the router then stops (DRT-1231): the nets of cells within a micrometre
+# of a changed cell are routed again too, clock nets aside
+set margin [$block getDbUnitsPerMicron]
+set near 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+      continue
+    }
+    if {[[$other getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
+          && ![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] $net
+        incr near
+      }
+    }
+  }
+}
+puts "eco: $near nets of neighbouring cells"
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -15,3 +15,7 @@ if {[info commands ::odb::dbObstruction_destroy_any] eq ""} {
     }
   }
 }
+
+# The final database carries the partition's final abstract
+source flow/gre_top/partition_abstract.tcl
+gre_top_partition_abstract $::env(QR_ENGINE_LEF) qr_engine
