@@ -90,3 +90,60 @@ and ``signoff run --early`` on
 *gre_top run main at global routing: the eight partitions, the spines
 between facing pairs, the cross channel with the hub, skids and register
 block (green cells), and the empty rows of the notch's corner.*
+
+Detailed routing, finish and sign-off
+-------------------------------------
+
+Detailed routing restarted from the saved global-route database
+(``make gre_top-droute GRE_TOP_CORES=10``): 12,006, 2,393, 1,892, 246, 95,
+8, 8 and 0 violations over eight passes, 1 h 39 min on ten threads, peak
+13.5 GB, 446,741 um of wire and 342,360 vias. The finish stage first stopped
+with ODB-1111: the L-shaped die is a rectangle with the notch held by
+system-reserved obstructions, and the stage deletes every obstruction before
+writing the DEF; flow/gre_top/pre_final_report.tcl now keeps those. The GDS
+merges the routed partition's GDS (ADDITIONAL_GDS).
+
+The flow's final report on extracted parasitics: setup -68.7 ps (one
+endpoint), hold -15.7 ps (seven endpoints), 108 slew violations. The setup
+path is the group bus from cross_data[80] to spine_data[0][336], through
+two long nets driven by wire repeaters (BUFx16f) whose far ends reach 466
+and 648 ps of slew (154 and 215 ps of wire delay); at global route the same
+paths had been estimated within 1 ps of closure. The hold misses are the
+partitions' stat_floor outputs into the spine registers (worst u_qr_6 to
+spine_floor[6]) and top inputs into their port registers.
+
+.. image:: gre_top_main_route.png
+   :width: 80%
+
+*gre_top run main routed: the top's signal wires on M2 to M7 (supply mesh,
+cell pins and the partitions' blockages left out); the bands over u_qr_1 and
+u_qr_4/u_qr_5 are the group bus and result wires on M6 and M7.*
+
+Full sign-off of the routed top (runs/signoff.rst): SIGNOFF FAIL, 23
+passed. DRC, LVS, routing, grid, levels, equivalence, crossings, bench,
+coverage, gate-level simulation, mutants and power (376.7 mW) pass. Failed:
+slack, electrical (slew), clocks (port skew 88 ps against 47), ir (15.0% on
+VDD against 2%), macros (abstract obstructions) and structure (unlisted
+constant and unread ports); each is a row in signoff/pending.
+
+ECO stage on the routed top
+---------------------------
+
+``make gre_top-eco`` (flow/eco/eco.tcl) on a copy of the routed database:
+
+* First trial: extraction in the ECO's own session, repair_design (80 nets,
+  81 buffers) and repair_timing (no setup miss left, 4 hold buffers, worst
+  hold +5.0 ps); its detailed routing of the 325 touched nets went from 144k
+  violations at 10% of the first pass to 447k at 30% and was stopped. The
+  partition's ECO had run away the same way (757,877 at 30%). Extraction
+  builds its RC network in the database; with extraction moved to a session
+  of its own (flow/eco/extract.tcl) the same routing stood at 54 violations
+  at 10%, so the run-away came from routing in the session that had
+  extracted.
+* Second trial: the router stopped with DRT-1231 (u_collector/skid_data[1][16]
+  SE has no access point). Third: the nets of every cell within 1 um of a new
+  cell routed again (1,832 nets): same stop. Fourth: new cells padded by one
+  site in legalization: same stop at the same pin, 381 violations at 10%.
+  The ECO therefore has no routed result yet; the next step is to find what
+  takes that pin's access (the padded cells did not), for instance by
+  routing that flop's neighbourhood alone.

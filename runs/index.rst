@@ -28,6 +28,13 @@ gre_top    main     clock tree      -4.9      .         repaired   not run   not
 gre_top    main     global route    -0.8      -0.8      -16.3      0         12,006   5.65% of M2-M7 used; detailed
                                                                                            route stopped after 2 passes (2,393)
 flat       grt      both levels     -3.9      -3.9      -1.0       .         .        partition extracted, top at GRT
+qr_engine  main     signoff again   +22.2     0         +4.4       0         0        rebudgeted constraints, same layout: PASS
+gre_top    main     detailed route  .         .         .          0         0        8 passes, 99.8 min on 10 threads, 13.5 GB
+gre_top    main     GDS, signoff    -68.7     -68.7     -20.7      0         0        FAIL: slack, slew, port skew, IR 15.0%,
+                                                                                           abstract, structure (runs/signoff.rst)
+flat       routed   both levels     -68.7     -68.7     -10.5      .         .        both extracted, top before its ECO
+gre_top    eco      ECO repair      no setup  .         +5.0       .         .        81 slew and 4 hold buffers; routing stops
+                                    miss                                               with DRT-1231
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Run ci1 is the CI script's placement of the partition on a clean clone of
@@ -54,3 +61,6 @@ Records:
 * `qr_engine: run main to GDS <qr_engine_main.rst>`_
 * `gre_top: clock tree and run main <gre_top_main.rst>`_
 * `Sign-off runs <signoff.rst>`_
+
+The layout picture of the routed top is runs/gre_top_main_route.png (made by
+``make gre_top-picture GRE_TOP_PICTURE_STAGE=5_route``).

@@ -8,6 +8,18 @@ below are signoff's own lines from those runs.
 qr_engine
 ---------
 
+Fourth full run, with the rebudgeted constraints (constraints/qr_engine_func.sdc
+and the matching [[timing.port]] entries) on run main's unchanged layout,
+``signoff run signoff/qr_engine.toml -j 4 --record`` (51.5 min): **SIGNOFF
+PASS qr_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels,
+goals, faults, record.** Setup +22.2 ps (SS), hold +4.4 ps (FF; a scan_in or
+rst_core_n input path, now held to a minimum budget of -15 ps), power
+45.48 mW, control mutants passed (survivors 92, 100, 101, 106, 107, 109;
+102 set aside by rule), coverage, DRC, LVS and IR drop as before. This run
+is the one that the top's check levels reads. The runs below were on the
+first budgets.
+
+
 Third full run, on the same layout with the committed configuration of
 commit 91be875 (signoff/qr_engine.toml with the two unread-input entries,
 runs/signoff.csv as recorded by the second run): **SIGNOFF PASS qr_engine:
@@ -76,3 +88,40 @@ lane dot_imag enable     a dot pass never stalls between valid rows, and
 three w_imag captures    the last row of every pivot column is a zero
                          regularization row, so it adds exactly zero
 =======================  ==================================================
+
+gre_top
+-------
+
+First full run on the routed top of run main (before its ECO), with the
+partition's run-main views, ``signoff run signoff/gre_top.toml -j 8
+--record`` (about 2 h; its last check, DRC on 621 of 3,105 windows, ended at 7,176 s):
+**SIGNOFF FAIL gre_top (not signed off): 23 passed; failed: structure,
+macros, ir, slack, clocks, electrical.**
+
+===========  ================================================================
+Check        Result
+===========  ================================================================
+slack        FAIL: setup -68.7 ps (SS, cross_data[80] to spine_data[0][336]),
+             hold -20.7 ps (FF, u_qr_6/stat_floor to spine_floor[6], 10
+             endpoints), -8.7 ps at TT; both modes alike
+electrical   FAIL: 108 pins over the 320 ps slew limit at SS, worst 677 ps
+             (wire10598/A)
+clocks       FAIL: port skew at clk_core 88 ps at SS (limit 47 ps), 186 of
+             210 port registers over; 77 ps at TT, 70 ps at FF
+ir           FAIL: 15.0% on VDD (105 mV at u_qr_3) and 11.7% on VSS (82 mV
+             at u_qr_5), limit 2%, 98 feed points
+macros       FAIL: lef/qr_engine, the database's partition abstract has its
+             obstructions 0.041 um further in on 11 layers than the view
+             given (the early abstract of the placement)
+structure    FAIL: 14 constant outputs and 32 unread inputs without
+             [[allow]] entries (now listed, not rerun)
+drc, lvs     PASS (asap7 has no LVS deck: metal and vias traced to pins)
+levels       PASS: the partition's fourth run, PASS on the same GDS and RTL
+others       PASS: lock, size, placement, design, grid, equiv, crossings,
+             parasitics, corners, exceptions, constrained, sdc, coverage,
+             bench, gatesim, power (376.7 mW), routing, mutants, rtl, goals
+===========  ================================================================
+
+Each failure is a row in signoff/pending. The ECO stage that would repair
+slack and slew has not produced a routed database yet (runs/gre_top_main.rst).
+
