@@ -113,6 +113,8 @@ margin on a copy of run main's routed database.
   memory, with markers on the scan-enable buffer net net5845; it was stopped
   to protect the top's detailed routing on the same machine. A fresh session
   from the repaired database reached 20% of the first pass with 0 violations
-  and 18 GB and was stopped for the same reason. Whether the run-away came
-  from the barred cells is not known; no ECO trial with the dont-use list has
-  been routed yet.
+  and 18 GB and was stopped for the same reason. The top's ECO later ran away the
+  same way and stood at 54 violations at 10% once extraction ran in a
+  session of its own (runs/gre_top_main.rst), so the cause was routing in
+  the session that had extracted, not the barred cells. No partition ECO has
+  been routed since; the partition needs none for its sign-off.
