@@ -24,18 +24,20 @@ step() {
 step qr_engine_layout make views-qr_engine views-early-qr_engine
 step qr_engine_signoff signoff run signoff/qr_engine.toml -j 4
 step gre_top_place make gre_top-place
-step gre_top_layout bash -c "make gre_top-cts && make gre_top-route && make gre_top-final"
+# The top goes on from its routed database through the ECO stage (repair,
+# incremental routing, the M8/M9 mesh), finish and GDS
+step gre_top_layout bash -c "make gre_top-cts && make gre_top-route && make gre_top-eco && make gre_top-power-sources"
 step gre_top_signoff signoff run signoff/gre_top.toml -j 4
 
 # Own checks of the targets that signoff does not measure
 step own_checks make -k own-checks
 step own_checks_fail make -k own-checks-fail
-step top_scan make gre_top-scan-check GRE_TOP_SCAN_ODB=build/gre_top/main/results/asap7/gre_top/base/6_final.odb
+step top_scan make gre_top-scan-check GRE_TOP_SCAN_ODB=build/gre_top/main/results/asap7/gre_top/eco/6_final.odb
 step scan_shift make scan-shift-qr_engine scan-shift-gre_top scan-shift-qr_engine-fails \
   GATE_QR_ENGINE_ODB=build/qr_engine/main/results/asap7/qr_engine/base/6_final.odb \
-  GATE_GRE_TOP_ODB=build/gre_top/main/results/asap7/gre_top/base/6_final.odb
+  GATE_GRE_TOP_ODB=build/gre_top/main/results/asap7/gre_top/eco/6_final.odb
 step reset_sim make reset-sim-qr_engine reset-sim-gre_top reset-sim-qr_engine-fails reset-sim-gre_top-fails
-step flat_timing scripts/flat_timing.sh -r signoff
+step flat_timing scripts/flat_timing.sh -r signoff -t build/gre_top/main/results/asap7/gre_top/eco/6_final.v
 
 echo "${#failed[@]} steps failed${failed[*]:+: ${failed[*]}}"
 [ ${#failed[@]} -eq 0 ]

@@ -139,8 +139,62 @@ dict for {name net} $nets {
 puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental
 
+# The router can still stop with DRT-1231 on a pin that no changed cell
+# touches. The wires of that cell's nets and of its neighbours' nets, clock
+# nets included, are then destroyed too, and the router runs again.
+proc eco_reopen_cell {block pin_name margin} {
+  set inst_name [file dirname $pin_name]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance for pin $pin_name"
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  set count 0
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+      continue
+    }
+    if {[[$other getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+      }
+    }
+  }
+  puts "eco: $count more nets to route again around [$inst getName]"
+}
+
 if {[dict size $nets] > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+      error "eco: detailed routing failed: $message"
+    }
+    eco_reopen_cell $block $pin [expr {2 * $margin}]
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -63,6 +63,7 @@ gre_top-eco:
 	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN)
+	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/gre_top/mesh_eco.tcl RUN_LOG_NAME_STEM=5_5_mesh
 	$(GRE_TOP_ORFS) FLOW_VARIANT=eco do-finish
 	$(GRE_TOP_ORFS) FLOW_VARIANT=eco do-gds
 
@@ -74,9 +75,9 @@ gre_top-floorplan-check: gre_top-place
 gre_top-early: gre_top-place
 	signoff run signoff/gre_top.toml --early $(GRE_TOP_RESULTS)/3_place.odb
 
-# Feed points for the ir check, from the supply mesh of the floorplan
+# Feed points for the ir check, from the supply mesh of the final database after the ECO
 gre_top-power-sources:
-	GRE_TOP_ODB=$(GRE_TOP_RESULTS)/2_floorplan.odb GRE_TOP_POWER=signoff/gre_top.power.toml \
+	GRE_TOP_ODB=$(GRE_TOP_ECO)/6_final.odb GRE_TOP_POWER=signoff/gre_top.power.toml \
 	openroad -exit -no_init flow/gre_top/power_sources.tcl
 
 gre_top-signoff:
