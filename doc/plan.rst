@@ -541,6 +541,20 @@ M5 pins to a mesh on M8 and M9. The mesh is fed at points on the M9 straps
 every 50 um in each direction for each rail, which stand for the SoC's upper
 grid. Signals stay on M1 to M5 in the partition and on M1 to M7 at the top.
 
+Each partition draws about 65 mA from each rail, so the mesh is as dense as
+the two layers allow. M8 straps are 2.0 um wide (the layer's widest) every
+6.25 um per rail, and M9 straps 5.0 um wide every 12.5 um per rail, with
+VSS halfway between VDD straps (1.1 um and 1.25 um gaps, above the 1.0 um
+that wide metal needs). The first mesh, 1.6 um straps every 25 um on both
+layers, dropped 4 to 9% at the top's cells.
+
+The partition's abstract draws each M5 supply strap as abutting segments of
+2.16 um. The rails join the strap at every row, so the partition's current
+enters it along its whole length. The drop analysis at the top feeds a
+block's current at the middle of each pin rectangle, and with one rectangle
+per strap it put all 65 mA at mid-height, 60 mV below what the segments
+give. Drawn in segments, the pins cover exactly the same metal.
+
 The static drop allowed is 3% per rail. The drops of the two levels add, so
 we give 1% to the partition and 2% to the top. Each SRAM is taken at
 1.2 mW, 9.6 mW per partition and 76.8 mW for all 64.

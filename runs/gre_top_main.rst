@@ -144,6 +144,52 @@ ECO stage on the routed top
   SE has no access point). Third: the nets of every cell within 1 um of a new
   cell routed again (1,832 nets): same stop. Fourth: new cells padded by one
   site in legalization: same stop at the same pin, 381 violations at 10%.
-  The ECO therefore has no routed result yet; the next step is to find what
-  takes that pin's access (the padded cells did not), for instance by
-  routing that flop's neighbourhood alone.
+  The ECO therefore had no routed result.
+* Fifth trial (this commit's eco.tcl): when the router stops with DRT-1231,
+  the wires of every net on the stuck cell and on cells within 2 um of it,
+  clock nets included, are destroyed and the router runs again. One retry
+  (185 more nets) got past the stop; the pass then went from 10,823
+  violations after its first iteration to 381 after the 64th, 1 h 15 min on
+  ten threads, peak 15.6 GB. The markers cluster at the mouth of the channel
+  between u_qr_0 and u_qr_1 (x 110 to 135 um, y 200 to 220 um). The flow's
+  report on that database read setup -60.4 ps and TNS -1,351.6 ps (the
+  cross_data to spine_data bus again, with 213 and 286 ps wire stages), so
+  the repair did not survive the new routes. flow/eco/reroute.tcl then
+  routes the nets in and around each marker again.
+
+Supply drop
+-----------
+
+The first full sign-off read 15.0% on VDD (105 mV at u_qr_3) and 11.7% on
+VSS. Cells of the top read 30 to 60 mV, and each partition 60 mV below the
+cells around it. The drop analysis feeds a hardened block's current at the
+middle of each of its pin rectangles, which are tied together, so all of a
+partition's 65 mA entered its 19 M5 straps at mid-height, between two M6
+straps, and ran along 0.12 um of M5 (3.9 ohm/um) to the nearest vias.
+
+We reran the analysis on the routed database (OpenROAD analyze_power_grid
+with signoff's layer resistances, feed points and instance powers, run by
+hand as a diagnosis, not as a check), changing one thing at a time:
+
+================================================  =========  =========
+Grid and abstract                                 VDD drop   VSS drop
+================================================  =========  =========
+as built (reproduces sign-off)                    14.99%     .
+supply straps in 2.16 um segments                 6.25%      .
+M8 2.0 um / 12.5 um, M9 5.0 um / 12.5 um only      8.65%      .
+segments, M8 2.0 / 12.5, M9 4.0 / 12.5            2.33%      .
+segments, M8 2.0 / 12.5, M9 5.0 / 12.5            2.23%      .
+segments, M8 2.0 / 6.25, M9 5.0 / 12.5            1.96%      2.11%
+same, built by flow/gre_top/mesh_eco.tcl          1.97%      2.17%
+================================================  =========  =========
+
+The partitions then read 2 to 3 mV. The worst point left is a BUFx12 of the
+register tree (clkbuf_4_2__f_clk_core_regs at 120.0, 145.8 um) at the end of
+a row in the channel between u_qr_0 and u_qr_1, 8.3 um along the rails from
+the channel's only M5 strap of each rail; the cells a few micrometres nearer
+the strap read 3 to 5 mV less. M5 is a signal layer at the top, so no strap
+can be added on the routed database; the next run needs M5 straps in the
+channels at the partition's 5.4 um pitch. flow/gre_top/pdn.tcl now builds
+the new mesh, and flow/gre_top/mesh_eco.tcl rebuilds run main's M8 and M9
+on the routed database (no signal uses either), with copies of its own V7
+and V8 arrays on every crossing and the supply pins on the new M9 straps.

@@ -22,7 +22,7 @@ GRE_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 	WORK_HOME=$(GRE_TOP_WORK) NUM_CORES=$(GRE_TOP_CORES) QR_ENGINE_VIEWS=$(QR_ENGINE_VIEWS) \
 	DONT_USE_CELLS="$(GRE_TOP_DONT_USE)"
 
-.PHONY: gre_top-synth gre_top-floorplan gre_top-place gre_top-cts gre_top-route gre_top-droute gre_top-final gre_top-eco \
+.PHONY: gre_top-synth gre_top-floorplan gre_top-place gre_top-cts gre_top-route gre_top-droute gre_top-final gre_top-eco gre_top-mesh \
 	gre_top-early gre_top-floorplan-check gre_top-power-sources gre_top-signoff gre_top-picture \
 	gre_top-placed-timing gre_top-scan-check
 
@@ -63,9 +63,21 @@ gre_top-eco:
 	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN)
+	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco/reroute.tcl RUN_LOG_NAME_STEM=5_4_reroute
 	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/gre_top/mesh_eco.tcl RUN_LOG_NAME_STEM=5_5_mesh
 	$(GRE_TOP_ORFS) FLOW_VARIANT=eco do-finish
 	$(GRE_TOP_ORFS) FLOW_VARIANT=eco do-gds
+
+# The routed top with only the new M8/M9 mesh, in the flow variant mesh: the
+# database that the second full sign-off read, while the ECO's routing was
+# not clean
+GRE_TOP_MESH = $(GRE_TOP_WORK)/results/asap7/gre_top/mesh
+gre_top-mesh:
+	mkdir -p $(GRE_TOP_MESH)
+	cp $(GRE_TOP_RESULTS)/5_route.odb $(GRE_TOP_RESULTS)/5_route.sdc $(GRE_TOP_MESH)/
+	$(GRE_TOP_ORFS) FLOW_VARIANT=mesh run RUN_SCRIPT=flow/gre_top/mesh_eco.tcl RUN_LOG_NAME_STEM=5_5_mesh
+	$(GRE_TOP_ORFS) FLOW_VARIANT=mesh do-finish
+	$(GRE_TOP_ORFS) FLOW_VARIANT=mesh do-gds
 
 # Placed database against the floorplan; a perturbed copy must fail the same check
 gre_top-floorplan-check: gre_top-place

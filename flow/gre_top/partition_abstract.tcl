@@ -10,7 +10,8 @@ proc gre_top_partition_abstract {lef_path name} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set library ${name}_final
-  set copy $::env(RESULTS_DIR)/$library.lef
+  # Not beside the final DEF: the GDS step reads every LEF in that folder
+  set copy $::env(OBJECTS_DIR)/$library.lef
   file copy -force $lef_path $copy
   read_lef -library $copy
   set final [[$db findLib $library] findMaster $name]
