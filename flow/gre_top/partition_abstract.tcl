@@ -1,38 +1,93 @@
-# The partitions in the top database take the master of the final abstract
-# (QR_ENGINE_LEF). The top was floorplanned and placed with the early abstract,
-# written from the partition's built tree, whose obstructions start 0.041 um
-# further in at the west and south edges, and whose supply straps are single
-# rectangles (the final abstract draws them as abutting segments,
-# flow/qr_engine/supply_segments.tcl). Signal pins and size are the same.
-# The final abstract is read as a library of its own, since the database
-# already holds a master of that name and odb can't delete a pin's shapes.
+# The partition's master in the top database takes the obstructions and the
+# supply pin segments of the final abstract (QR_ENGINE_LEF). The top was
+# floorplanned and placed with the early abstract, written from the partition's
+# built tree, whose obstructions start 0.041 um further in at the west and
+# south edges, and whose supply straps have no segments
+# (flow/qr_engine/supply_segments.tcl); signal pins and size are the same.
+# The master is changed in place: a second master of the same name would
+# leave tools that look the master up by name reading the first.
 proc gre_top_partition_abstract {lef_path name} {
   set db [ord::get_db]
-  set block [ord::get_db_block]
-  set library ${name}_final
-  # Not beside the final DEF: the GDS step reads every LEF in that folder
-  set copy $::env(OBJECTS_DIR)/$library.lef
-  file copy -force $lef_path $copy
-  read_lef -library $copy
-  set final [[$db findLib $library] findMaster $name]
-  if {$final eq "NULL"} {
-    error "partition_abstract: no master $name in $lef_path"
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} {
+    error "partition_abstract: no master $name"
   }
-
-  set swapped 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] ne $name || $master eq $final} {
+  set tech [$db getTech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set text [read [set file [open $lef_path]]]
+  close $file
+  if {![regexp "MACRO $name\\s.*?\\n\\s*OBS\\s*\\n(.*?)\\n\\s*END\\s*\\n" $text -> obs]} {
+    error "partition_abstract: no OBS of $name in $lef_path"
+  }
+  set boxes {}
+  set layer ""
+  foreach line [split $obs "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
       continue
     }
-    if {![$inst swapMaster $final]} {
-      error "partition_abstract: [$inst getName] does not take the master of $lef_path"
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $layer {*}[lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $dbu)}}]]
+    } elseif {[string trim $line] ne ""} {
+      error "partition_abstract: unread OBS line '$line'"
     }
-    incr swapped
   }
-  if {$swapped == 0} {
-    error "partition_abstract: no instance of $name"
+  if {[llength $boxes] == 0} {
+    error "partition_abstract: no obstruction read from $lef_path"
   }
-  global_connect
-  puts "partition_abstract: $swapped instances of $name take the master of $lef_path"
+  foreach box [$master getObstructions] {
+    odb::dbBox_destroy $box
+  }
+  foreach box $boxes {
+    lassign $box layer x0 y0 x1 y1
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      error "partition_abstract: no layer $layer"
+    }
+    if {[odb::dbBox_create $master $tech_layer $x0 $y0 $x1 $y1] eq "NULL"} {
+      error "partition_abstract: $name takes no obstruction on $layer"
+    }
+  }
+  puts "partition_abstract: $name has the [llength $boxes] obstructions of $lef_path"
+
+  # Supply pins: the segments that the master lacks are added; odb can't
+  # delete a pin's shapes, so a shape that the abstract no longer has stops it
+  foreach supply {VDD VSS} {
+    if {![regexp "\\n\\s*PIN $supply\\s*\\n(.*?)\\n\\s*END $supply\\s*\\n" $text -> pin_text]} {
+      error "partition_abstract: no pin $supply in $lef_path"
+    }
+    set wanted {}
+    foreach line [split $pin_text "\n"] {
+      if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        continue
+      }
+      if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+        dict set wanted [list $layer {*}[lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $dbu)}}]] 1
+      }
+    }
+    set mterm [$master findMTerm $supply]
+    if {$mterm eq "NULL" || [dict size $wanted] == 0} {
+      error "partition_abstract: no $supply shapes to take from $lef_path"
+    }
+    set mpin [lindex [$mterm getMPins] 0]
+    set have {}
+    foreach pin [$mterm getMPins] {
+      foreach box [$pin getGeometry] {
+        set shape [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![dict exists $wanted $shape]} {
+          error "partition_abstract: $supply shape $shape is not in $lef_path"
+        }
+        dict set have $shape 1
+      }
+    }
+    set added 0
+    dict for {shape one} $wanted {
+      if {[dict exists $have $shape]} {
+        continue
+      }
+      lassign $shape layer x0 y0 x1 y1
+      odb::dbBox_create $mpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+      incr added
+    }
+    puts "partition_abstract: $name takes $added $supply segments of $lef_path"
+  }
 }
