@@ -35,6 +35,12 @@ gre_top    main     GDS, signoff    -68.7     -68.7     -20.7      0         0  
 flat       routed   both levels     -68.7     -68.7     -10.5      .         .        both extracted, top before its ECO
 gre_top    eco      ECO repair      no setup  .         +5.0       .         .        81 slew and 4 hold buffers; routing stops
                                     miss                                               with DRT-1231
+gre_top    eco      ECO routed      -60.4     -1,351.6  not read   .         381      retry after DRT-1231 passed; 64 iterations
+                                                                                           left 381 markers (flow report)
+gre_top    eco      ECO rerouted    -62.3     -1,264.5  not read   .         0        reroute.tcl around the markers; 39 slew
+                                                                                           misses (flow report), not signed off
+gre_top    mesh     GDS, signoff    -64.1     -64.1     -18.5      .         0        new M8/M9 mesh; IR 1.97% VDD, 2.18% VSS;
+                                                                                           FAIL (runs/signoff.rst)
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Run ci1 is the CI script's placement of the partition on a clean clone of

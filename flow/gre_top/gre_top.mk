@@ -6,13 +6,14 @@ GRE_TOP_RUN ?= main
 GRE_TOP_CORES ?= 4
 GRE_TOP_WORK = build/gre_top/$(GRE_TOP_RUN)
 GRE_TOP_RESULTS = $(GRE_TOP_WORK)/results/asap7/gre_top/base
-# The partition's views: LEF and one Liberty file per corner. Synthesis, floorplan and
-# placement take the early views written from the partition's built tree, whose pins
-# and outline are the routed partition's; the tree and everything after take the final
-# views of the partition's routed run main.
+# The partition's views: LEF and one Liberty file per corner. Every stage takes the
+# final views of the partition's routed run main. Run main of the top was synthesized,
+# floorplanned and placed on the early views written from the partition's built tree
+# (GRE_TOP_PLACE_VIEWS=build/qr_engine/main/early_views), whose pins and outline are the
+# routed partition's, and whose obstructions the top's database can't give up.
 QR_ENGINE_VIEWS ?= $(if $(QR_ENGINE_RESULTS),$(QR_ENGINE_RESULTS),build/qr_engine/main/results/asap7/qr_engine/base)
 GRE_TOP_ROUTE_VIEWS ?= $(QR_ENGINE_VIEWS)
-GRE_TOP_PLACE_VIEWS ?= $(if $(QR_ENGINE_EARLY_VIEWS),$(QR_ENGINE_EARLY_VIEWS),build/qr_engine/main/early_views)
+GRE_TOP_PLACE_VIEWS ?= $(QR_ENGINE_VIEWS)
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line replaces it.
 # DFFHQx4 has no scan twin, and RVT serves only the ports' drivers.

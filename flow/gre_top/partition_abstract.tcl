@@ -5,7 +5,8 @@
 # south edges, and whose supply straps have no segments
 # (flow/qr_engine/supply_segments.tcl); signal pins and size are the same.
 # The master is changed in place: a second master of the same name would
-# leave tools that look the master up by name reading the first.
+# leave tools that look the master up by name reading the first. A top built
+# from the final views from the start (make signoff) needs none of this.
 proc gre_top_partition_abstract {lef_path name} {
   set db [ord::get_db]
   set master [$db findMaster $name]
@@ -34,11 +35,18 @@ proc gre_top_partition_abstract {lef_path name} {
   if {[llength $boxes] == 0} {
     error "partition_abstract: no obstruction read from $lef_path"
   }
+  # odb deletes none of a master's shapes, so the early abstract's stay
+  # beside the final ones (each lies inside a final one)
+  set have {}
   foreach box [$master getObstructions] {
-    odb::dbBox_destroy $box
+    dict set have [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
   }
+  set added 0
   foreach box $boxes {
     lassign $box layer x0 y0 x1 y1
+    if {[dict exists $have $box]} {
+      continue
+    }
     set tech_layer [$tech findLayer $layer]
     if {$tech_layer eq "NULL"} {
       error "partition_abstract: no layer $layer"
@@ -46,8 +54,10 @@ proc gre_top_partition_abstract {lef_path name} {
     if {[odb::dbBox_create $master $tech_layer $x0 $y0 $x1 $y1] eq "NULL"} {
       error "partition_abstract: $name takes no obstruction on $layer"
     }
+    incr added
   }
-  puts "partition_abstract: $name has the [llength $boxes] obstructions of $lef_path"
+  set kept [expr {[dict size $have] + $added - [llength $boxes]}]
+  puts "partition_abstract: $name takes $added obstructions of $lef_path and keeps $kept of its own"
 
   # Supply pins: the segments that the master lacks are added; odb can't
   # delete a pin's shapes, so a shape that the abstract no longer has stops it
