@@ -155,7 +155,36 @@ ECO stage on the routed top
   report on that database read setup -60.4 ps and TNS -1,351.6 ps (the
   cross_data to spine_data bus again, with 213 and 286 ps wire stages), so
   the repair did not survive the new routes. flow/eco/reroute.tcl then
-  routes the nets in and around each marker again.
+  routed the nets in and around each marker again (4,794 nets): 3,769
+  violations after its first iteration, 0 at the end, about 50 minutes on
+  nine threads. The flow's report on the rerouted database (with the new
+  mesh) reads setup -62.3 ps, TNS -1,264.5 ps and 39 slew misses, against
+  -64.1 ps, -64.1 ps and 111 on the same top without the ECO. The clock
+  latencies in the two reports agree within 1 ps, so the tree did not move;
+  which paths the new routes slowed was not looked into, and this database
+  was not signed off.
+
+Second full sign-off and the abstract
+-------------------------------------
+
+The second full sign-off read variant mesh (``make gre_top-mesh``): run
+main's routed top with only the new M8/M9 mesh, finished and streamed again
+(runs/signoff.rst). It showed two faults of the abstract hook:
+
+* The finish stage had read the final abstract as a second library and
+  swapped the partitions to its master. signoff's macros check looks the
+  master up by name and read the first, so it found 13 differences. The
+  hook now changes the one master in place.
+* odb deletes none of a master's shapes (dbBox_destroy leaves them), so the
+  early obstructions stay beside the final ones, which contain them, and
+  macros still lists 11 obstruction layers (variant mesh2, the finish stage
+  run again). The supply pins now match. A top built on the final views
+  from the start has neither fault, and make signoff now builds it so.
+* The routing check found 5 markers at u_qr_7's south edge (y 235.6 um),
+  where run main's M2 and M3 wires pass within the 0.041 um by which the
+  final obstructions reach further out. The router had seen the early ones.
+  The final abstract now enters the database before the tree.
+
 
 Supply drop
 -----------

@@ -125,3 +125,42 @@ others       PASS: lock, size, placement, design, grid, equiv, crossings,
 Each failure is a row in signoff/pending. The ECO stage that would repair
 slack and slew has not produced a routed database yet (runs/gre_top_main.rst).
 
+
+Second full run on the routed top with the new M8/M9 mesh (variant mesh,
+``make gre_top-mesh``), with the partition's run-main views and the
+configuration of this commit but the feed points and pending rows of the
+run's start, ``signoff run signoff/gre_top.toml -j 6 --record -D
+run=build/gre_top/main/results/asap7/gre_top/mesh``:
+**RESULT_LINE**
+
+===========  ================================================================
+Check        Result
+===========  ================================================================
+slack        FAIL: setup -64.1 ps (SS, cross_data[80] to spine_data[0][336],
+             1 of 10,654 endpoints), hold -18.5 ps (FF, u_qr_6/stat_floor to
+             spine_floor[6], 10 endpoints), -6.6 ps at TT; both modes alike
+electrical   FAIL: 111 pins over the 320 ps slew limit at SS, worst 677 ps
+             (wire10598/A)
+clocks       FAIL: port skew at clk_core 88.5 ps at SS (limit 47 ps), 186 of
+             210 port registers over; 76.8 ps at TT, 69.8 ps at FF
+ir           FAIL on VSS: 2.18% (15.3 mV at clkload1, 120.15 x 145.8 um,
+             93 feed points); VDD passes (98 feed points)
+macros       FAIL: lef/qr_engine, 13 differences; the finish stage had
+             swapped the partitions to a second master, which the check does
+             not read
+routing      FAIL: 5 markers (spacing and shorts on M2 and M3) between top
+             wires and u_qr_7's final obstructions at y 235.6 um
+structure    PASS with the [[allow]] entries (its pending row is removed)
+DRC_LINE
+lvs          PASS
+others       PASS: lock, size, placement, design, grid, equiv, crossings,
+             parasitics, corners, exceptions, constrained, sdc, coverage,
+             bench, gatesim, power, mutants, rtl
+===========  ================================================================
+
+A partial run on the database finished with the abstract hook as committed
+(variant mesh2: the same routed top, finish and GDS again), ``--only
+macros,routing,ir,grid,placement``, gave macros 11 differences (the early
+obstructions that odb keeps beside the final ones; the supply pins match),
+the same 5 routing markers and the same drop (VSS 2.18%, VDD passing); grid
+and placement pass.
