@@ -160,9 +160,15 @@ ECO stage on the routed top
   nine threads. The flow's report on the rerouted database (with the new
   mesh) reads setup -62.3 ps, TNS -1,264.5 ps and 39 slew misses, against
   -64.1 ps, -64.1 ps and 111 on the same top without the ECO. The clock
-  latencies in the two reports agree within 1 ps, so the tree did not move;
-  which paths the new routes slowed was not looked into, and this database
-  was not signed off.
+  latencies in the two reports agree within 1 ps, so the tree did not move.
+  In sta on both final netlists and SPEFs (SS), the misses are 40 of
+  u_res_tx's result registers (out_record, out_last, release_valid), worst
+  res_ready to u_res_tx/_1062_ at -72.0 ps, through ten BUFx2 hold buffers
+  that the ECO's hold repair put on the res_ready paths (85 new hold
+  buffers in the netlist); without the ECO only spine_data[0][336] misses.
+  The repair saw no setup miss on the old routes, and the routed wires of
+  the new buffers took the res_ready paths over. make gre_top-eco now
+  gives the repair a setup margin of 40 ps (not yet run). This database was not signed off.
 
 Second full sign-off and the abstract
 -------------------------------------

@@ -57,13 +57,16 @@ gre_top-final:
 # the finish stage and GDS (flow/eco/eco.tcl)
 GRE_TOP_ECO = $(GRE_TOP_WORK)/results/asap7/gre_top/eco
 GRE_TOP_ECO_HOLD_MARGIN ?= 5
+# Hold repair keeps this much setup slack: at 0, the fifth trial's hold buffers on
+# the res_ready paths took u_res_tx's result registers to -72 ps once routed
+GRE_TOP_ECO_SETUP_MARGIN ?= 40
 gre_top-eco:
 	mkdir -p $(GRE_TOP_ECO)
 	cp $(GRE_TOP_RESULTS)/5_route.odb $(GRE_TOP_ECO)/5_3_routed.odb
 	cp $(GRE_TOP_RESULTS)/5_route.sdc $(GRE_TOP_ECO)/5_route.sdc
 	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN)
+	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(GRE_TOP_ECO_SETUP_MARGIN)
 	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco/reroute.tcl RUN_LOG_NAME_STEM=5_4_reroute
 	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/gre_top/mesh_eco.tcl RUN_LOG_NAME_STEM=5_5_mesh
 	$(GRE_TOP_ORFS) FLOW_VARIANT=eco do-finish
