@@ -542,11 +542,11 @@ every 50 um in each direction for each rail, which stand for the SoC's upper
 grid. Signals stay on M1 to M5 in the partition and on M1 to M7 at the top.
 
 Each partition draws about 65 mA from each rail, so the mesh is as dense as
-the two layers allow. M8 straps are 2.0 um wide (the layer's widest) every
-6.25 um per rail, and M9 straps 5.0 um wide every 12.5 um per rail, with
-VSS halfway between VDD straps (1.1 um and 1.25 um gaps, above the 1.0 um
-that wide metal needs). The first mesh, 1.6 um straps every 25 um on both
-layers, dropped 4 to 9% at the top's cells.
+the two layers allow. M8 and M9 straps are 2.0 um wide (the widest that the
+technology allows on M8 and the rule deck on M9) every 6.25 um per rail,
+with VSS halfway between VDD straps, which leaves 1.1 um gaps (wide metal
+needs 1.0 um). The first mesh, 1.6 um straps every 25 um on both layers,
+dropped 4 to 9% at the top's cells.
 
 The partition's abstract draws each M5 supply strap as abutting segments of
 2.16 um. The rails join the strap at every row, so the partition's current

@@ -228,3 +228,10 @@ channels at the partition's 5.4 um pitch. flow/gre_top/pdn.tcl now builds
 the new mesh, and flow/gre_top/mesh_eco.tcl rebuilds run main's M8 and M9
 on the routed database (no signal uses either), with copies of its own V7
 and V8 arrays on every crossing and the supply pins on the new M9 straps.
+
+The second full sign-off's DRC then failed M9.W.5 at 104 places: the rule
+deck allows M9 no wider than 2.0 um, though the technology LEF sets no
+limit. The mesh now has 2.0 um M9 straps every 6.25 um per rail, like M8.
+The same diagnosis on run main's routed top with that mesh read 2.07% on
+VDD and 2.37% on VSS (98 feed points each), so the drop misses the top's 2%
+by 0.5 to 2.6 mV at the channel hotspot; that mesh has not been signed off.

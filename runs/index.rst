@@ -39,8 +39,8 @@ gre_top    eco      ECO routed      -60.4     -1,351.6  not read   .         381
                                                                                            left 381 markers (flow report)
 gre_top    eco      ECO rerouted    -62.3     -1,264.5  not read   .         0        reroute.tcl around the markers; 39 slew
                                                                                            misses (flow report), not signed off
-gre_top    mesh     GDS, signoff    -64.1     -64.1     -18.5      .         0        new M8/M9 mesh; IR 1.97% VDD, 2.18% VSS;
-                                                                                           FAIL (runs/signoff.rst)
+gre_top    mesh     GDS, signoff    -64.1     -64.1     -18.5      .         0 (drt)  new M8/M9 mesh; IR 1.97% VDD, 2.18% VSS;
+                                                                                           FAIL, DRC M9.W.5 x104 (runs/signoff.rst)
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Run ci1 is the CI script's placement of the partition on a clean clone of

@@ -7,11 +7,11 @@ gre_top,core_area_um2,299621
 gre_top,die_area_um2,304481
 gre_top,excepted_endpoints,328
 gre_top,exceptions,14
-gre_top,hold_slack_ns,-0.020701
+gre_top,hold_slack_ns,-0.018468
 gre_top,max_delays_ns,0.941
 gre_top,period_ns,0.941
-gre_top,power_mw,376.729
-gre_top,setup_slack_ns,-0.068667
+gre_top,power_mw,376.737
+gre_top,setup_slack_ns,-0.064121
 gre_top,synth_cells,27797
 gre_top,timed_endpoints,21518
 gre_top,wire_length_um,446741

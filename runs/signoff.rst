@@ -131,7 +131,10 @@ Second full run on the routed top with the new M8/M9 mesh (variant mesh,
 configuration of this commit but the feed points and pending rows of the
 run's start, ``signoff run signoff/gre_top.toml -j 6 --record -D
 run=build/gre_top/main/results/asap7/gre_top/mesh``:
-**RESULT_LINE**
+**SIGNOFF FAIL gre_top (not signed off): 21 passed; failed: structure (its
+pending row had nothing left to cover), routing, drc; open: macros, ir,
+slack, clocks, electrical.** The run took 2 h 52 min, most of it DRC on 621
+of 3,105 windows.
 
 ===========  ================================================================
 Check        Result
@@ -151,7 +154,10 @@ macros       FAIL: lef/qr_engine, 13 differences; the finish stage had
 routing      FAIL: 5 markers (spacing and shorts on M2 and M3) between top
              wires and u_qr_7's final obstructions at y 235.6 um
 structure    PASS with the [[allow]] entries (its pending row is removed)
-DRC_LINE
+drc          FAIL: M9.W.5, 104 markers: the rule deck allows M9 no wider than
+             2.0 um (the technology LEF sets no limit), and this mesh's M9
+             straps were 5.0 um; the scripts now draw 2.0 um M9 straps every
+             6.25 um (not signed off)
 lvs          PASS
 others       PASS: lock, size, placement, design, grid, equiv, crossings,
              parasitics, corners, exceptions, constrained, sdc, coverage,
@@ -163,4 +169,5 @@ A partial run on the database finished with the abstract hook as committed
 macros,routing,ir,grid,placement``, gave macros 11 differences (the early
 obstructions that odb keeps beside the final ones; the supply pins match),
 the same 5 routing markers and the same drop (VSS 2.18%, VDD passing); grid
-and placement pass.
+and placement pass. The power figure and slack of this run are in
+runs/signoff.csv (--record).

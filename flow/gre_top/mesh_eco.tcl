@@ -3,10 +3,10 @@
 # Run main was built with 1.6 um straps every 25 um on both layers, which
 # dropped 30 to 60 mV at the top's cells. No signal routes on M8 or M9, so the
 # mesh is rebuilt on the routed database: M8 straps of 2.0 um (the layer's
-# widest) every 6.25 um per rail, M9 straps of 5.0 um every 12.5 um per rail,
-# VSS halfway between VDD. The vias are copies of the mesh's own V7 and V8
-# arrays, tiled over each crossing. A database whose mesh already has these
-# widths is left as it is.
+# widest) every 6.25 um per rail, and M9 straps the same (the rule deck allows
+# M9 no wider either), VSS halfway between VDD. The vias are copies of the
+# mesh's own V7 and V8 arrays, tiled over each crossing. A database whose mesh
+# already has these widths is left as it is.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
@@ -19,8 +19,8 @@ set m9 [$tech findLayer M9]
 
 set m8_width [expr {round(2.0 * $dbu)}]
 set m8_pitch [expr {round(6.25 * $dbu)}]
-set m9_width [expr {round(5.0 * $dbu)}]
-set m9_pitch [expr {round(12.5 * $dbu)}]
+set m9_width [expr {round(2.0 * $dbu)}]
+set m9_pitch [expr {round(6.25 * $dbu)}]
 
 proc via_of {box} {
   if {[$box getTechVia] ne "NULL"} {

@@ -13,10 +13,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 3.0
-# M8 at its widest (2 um) and M9 at 5 um: the mesh carries each partition's
+# M8 and M9 at their widest (2 um, M9 by the rule deck): the mesh carries each partition's
 # 45 mW to its M6 and M7 straps, and 1.6 um straps every 25 um dropped 4 to 9%
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 5.0 -spacing 1.25 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
