@@ -12,8 +12,11 @@ QR_ENGINE_REPORTS  = $(QR_ENGINE_WORK)/reports/asap7/qr_engine/base
 # replaces it. DFFHQx4 has no scan twin, and RVT serves only the clock gate.
 QR_ENGINE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG* *_ASAP7_75t_R
 
+# Threads of the partition's flow; results repeat only at a fixed count
+QR_ENGINE_CORES ?= 12
+
 QR_ENGINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                 DESIGN_CONFIG=flow/qr_engine/config.mk \
+                 DESIGN_CONFIG=flow/qr_engine/config.mk NUM_CORES=$(QR_ENGINE_CORES) \
                  WORK_HOME=$(QR_ENGINE_WORK) \
                  DONT_USE_CELLS="$(QR_ENGINE_DONT_USE)"
 

@@ -507,24 +507,30 @@ The first synthesis replaced this estimate. It came to 72,852 cells and
 above the 27,000 of the plan, mostly because each lane's three multipliers
 and qr_norm's buffer, broadcast multipliers and squarers cost two to four
 times their budgets. Scan adds 464 um², and with 15% growth and the SRAMs the
-54% target needs a core of 21,200 um². The partition is therefore
-103.248 x 207.36 um, with its core one M5 pitch and one row inside the die
-(runs record "qr_engine: first synthesis and placement"). We kept four
-lanes, since they keep the 64 SRAMs and the cycle margin, and the top's
-outline grows with the partition.
+54% target needed a core of 21,200 um², so the first partition was
+103.248 x 207.36 um (runs record "qr_engine: first synthesis and
+placement"). We kept four lanes, since they keep the 64 SRAMs and the cycle
+margin, and the top's outline grows with the partition.
+
+The first routed partition grew only 2% from synthesis, not 15%, and filled
+46.8% of that core (9,910 um² of cells and SRAMs). The partition is now
+89.424 x 207.36 um, with its core one M5 pitch and one row inside the die
+(88.56 x 206.82 um), which that area fills to 54.1%.
 
 The partition is tall and narrow so that three facing pairs fit the long
-leg, and its 201 signal pins spread along the 130 um east edge, about
-0.65 um apart, which M4's 48 nm pitch takes easily.
+leg, and its 201 signal pins spread along the 207 um east edge, about
+1 um apart, which M4's 48 nm pitch takes easily.
 
-The top's outline follows from the partition. With 103.248 x 207.36 um
-partitions, the long leg holds six partitions, three spines of 17.28 um and
-two plain channels of 4.32 um, and the height holds two rows of partitions
-and a cross channel of 25.92 um. The bounding box is 684.288 x 444.960 um
-(W/H 1.54), the notch is 342.14 x 207.36 um, and the L covers 233,534 um².
-The hub stands east of u_qr_7, under the notch's west half, with the ``ch_``
-pins on the notch's inner vertical edge (runs record "gre_top: first
-floorplan and placement").
+The top's outline follows from the partition (flow/gre_top/plan.tcl). With
+89.424 x 207.36 um partitions, the long leg holds six partitions, three
+spines of 17.28 um and two plain channels of 4.32 um, and the height holds
+two rows of partitions and a cross channel of 25.92 um. The bounding box is
+601.344 x 444.960 um (W/H 1.35), the notch is 300.672 x 207.36 um, and the
+L covers 205,227 um². With the narrower partition the box is less wide than
+the 1.5 H of the first plan, since the height is set by two partitions
+and the cross channel. The hub stands east of u_qr_7, under the notch's
+west half, with the ``ch_`` pins on the notch's inner vertical edge (runs
+record "gre_top: first floorplan and placement").
 
 The result skid buffers sit together in the cross channel rather than at
 the spines. At the spines the collector's one-cycle grant had to cross the

@@ -42,7 +42,7 @@ signoff_run() {
 
 # Partition flow through placement, in the background
 flow_place() {
-  make place-qr_engine QR_ENGINE_WORK=$CI_WORK/qr_engine
+  make place-qr_engine QR_ENGINE_WORK=$CI_WORK/qr_engine QR_ENGINE_CORES=8
 }
 flow_place >"$CI_WORK/flow_place_qr_engine.log" 2>&1 &
 flow_pid=$!

@@ -1,8 +1,7 @@
 include = "signoff/qr_engine.limits.toml"
 design = "designs/qr_engine.json"
 
-# Run main's routed layout, built with the first budgets, is signed off against
-# the rebudgeted constraint set, which it meets unchanged
+# Run main's routed layout, built with the rebudgeted constraint set
 [files]
 synth = "build/qr_engine/main/results/asap7/qr_engine/base/1_2_yosys.v"
 odb = "build/qr_engine/main/results/asap7/qr_engine/base/6_final.odb"

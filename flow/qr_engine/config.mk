@@ -3,7 +3,8 @@
 export DESIGN_NAME     = qr_engine
 export DESIGN_NICKNAME = qr_engine
 export PLATFORM        = asap7
-export NUM_CORES       = 8
+# Thread count: the Makefile passes QR_ENGINE_CORES (12 for the layout runs, 8 in CI)
+export NUM_CORES      ?= 8
 
 QR_ENGINE_FLOW = flow/qr_engine
 
@@ -12,8 +13,10 @@ export VERILOG_FILES = rtl/cg_icg.sv rtl/sram_64x28.sv \
                        rtl/qr_rsqrt_table.sv rtl/qr_log2_table.sv \
                        rtl/qr_norm.sv rtl/qr_rate.sv rtl/qr_lane.sv \
                        rtl/qr_seq.sv rtl/qr_loader.sv rtl/qr_engine.sv
-# Run main was built with the first budgets; the ECO stage reads the final set
-export SDC_FILE           = constraints/qr_engine_func_first.sdc
+# The rebudgeted constraint set (Partition port budgets), which sign-off and
+# the views read too; qr_engine_func_first.sdc keeps the first budgets that
+# the first routed partition was built with
+export SDC_FILE           = constraints/qr_engine_func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
 # Slow corner for mapping; the platform defaults to the fast one.
@@ -52,14 +55,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The outline follows from the first synthesis: cells and SRAMs plus 15%
-# growth fill 54% of the core once routed. Widths are multiples of 0.432 um
+# The outline follows from the first routed partition: its cells and SRAMs,
+# 9,910 um2 once routed, fill 54% of an 88.56 x 206.82 um core (first
+# outline 103.248 um wide: 46.8%). Widths are multiples of 0.432 um
 # (site and M5 track), heights of 2.16 um (row and M4 track). The core stands
 # one M5 pitch and one row inside the die, because pdngen makes a supply pin
 # of every rail that touches the die's edge.
 export QR_ENGINE_UTILIZATION = 54
-export DIE_AREA  = 0 0 103.248 207.36
-export CORE_AREA = 0.432 0.27 102.816 207.09
+export DIE_AREA  = 0 0 89.424 207.36
+export CORE_AREA = 0.432 0.27 88.992 207.09
 
 export MACRO_PLACEMENT_TCL = $(QR_ENGINE_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X   = 2
