@@ -11,7 +11,7 @@ GRE_TOP_RESULTS = $(GRE_TOP_WORK)/results/asap7/gre_top/base
 # floorplanned and placed on the early views written from the partition's built tree
 # (GRE_TOP_PLACE_VIEWS=build/qr_engine/main/early_views), whose pins and outline are the
 # routed partition's, and whose obstructions the top's database can't give up.
-QR_ENGINE_VIEWS ?= $(if $(QR_ENGINE_RESULTS),$(QR_ENGINE_RESULTS),build/qr_engine/main/results/asap7/qr_engine/base)
+QR_ENGINE_VIEWS ?= $(if $(QR_ENGINE_FINAL),$(QR_ENGINE_FINAL),build/qr_engine/main/results/asap7/qr_engine/eco)
 GRE_TOP_ROUTE_VIEWS ?= $(QR_ENGINE_VIEWS)
 GRE_TOP_PLACE_VIEWS ?= $(QR_ENGINE_VIEWS)
 
@@ -40,6 +40,7 @@ gre_top-place:
 # placed database, and make would otherwise start again from the floorplan.
 gre_top-cts:
 	$(GRE_TOP_ORFS) QR_ENGINE_VIEWS=$(GRE_TOP_ROUTE_VIEWS) do-cts
+	$(GRE_TOP_ORFS) QR_ENGINE_VIEWS=$(GRE_TOP_ROUTE_VIEWS) run RUN_SCRIPT=flow/gre_top/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
 
 gre_top-route:
 	$(GRE_TOP_ORFS) QR_ENGINE_VIEWS=$(GRE_TOP_ROUTE_VIEWS) do-route

@@ -14,6 +14,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
     break
   }
 }
-repair_timing_helper
+source flow/gre_top/port_clock.tcl
+# Timing repair runs in a session of its own (flow/gre_top/cts_repair.tcl): after
+# port_clock's edits this session timed the port budgets without their reference
+# register's latency (setup -717 ps at res_last, +219 ps in a fresh session)
 detailed_placement
 check_placement -verbose
