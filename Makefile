@@ -6,6 +6,8 @@ FLOW_HOME ?= /opt/orfs/flow
 # One flow folder a run; name another with QR_ENGINE_WORK=build/qr_engine/NAME.
 QR_ENGINE_WORK    ?= build/qr_engine/main
 QR_ENGINE_RESULTS  = $(QR_ENGINE_WORK)/results/asap7/qr_engine/base
+# The partition that the top and sign-off take: the ECO on the routed database
+QR_ENGINE_FINAL    = $(QR_ENGINE_WORK)/results/asap7/qr_engine/eco
 QR_ENGINE_REPORTS  = $(QR_ENGINE_WORK)/reports/asap7/qr_engine/base
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line

@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 run=main
-partition=build/qr_engine/main/results/asap7/qr_engine/base/6_final.v
+partition=build/qr_engine/main/results/asap7/qr_engine/eco/6_final.v
 top=build/gre_top/main/results/asap7/gre_top/base/6_final.v
 corners="slow fast"
 while getopts "r:p:t:c:" option; do

@@ -21,7 +21,7 @@ step() {
 }
 
 # Partition to GDS and its views, whole sign-off, then the top
-step qr_engine_layout make views-qr_engine views-early-qr_engine
+step qr_engine_layout make views-qr_engine views-early-qr_engine eco-qr_engine views-eco-qr_engine
 step qr_engine_signoff signoff run signoff/qr_engine.toml -j 4
 step gre_top_place make gre_top-place
 # The top goes on from its routed database through the ECO stage (repair,
@@ -34,7 +34,7 @@ step own_checks make -k own-checks
 step own_checks_fail make -k own-checks-fail
 step top_scan make gre_top-scan-check GRE_TOP_SCAN_ODB=build/gre_top/main/results/asap7/gre_top/eco/6_final.odb
 step scan_shift make scan-shift-qr_engine scan-shift-gre_top scan-shift-qr_engine-fails \
-  GATE_QR_ENGINE_ODB=build/qr_engine/main/results/asap7/qr_engine/base/6_final.odb \
+  GATE_QR_ENGINE_ODB=build/qr_engine/main/results/asap7/qr_engine/eco/6_final.odb \
   GATE_GRE_TOP_ODB=build/gre_top/main/results/asap7/gre_top/eco/6_final.odb
 step reset_sim make reset-sim-qr_engine reset-sim-gre_top reset-sim-qr_engine-fails reset-sim-gre_top-fails
 step flat_timing scripts/flat_timing.sh -r signoff -t build/gre_top/main/results/asap7/gre_top/eco/6_final.v

@@ -4,7 +4,7 @@ patience = 3
 
 [vars]
 run = "build/gre_top/main/results/asap7/gre_top/eco"
-views = "build/qr_engine/main/results/asap7/qr_engine/base"
+views = "build/qr_engine/main/results/asap7/qr_engine/eco"
 
 [files]
 # The ECO variant goes on from the base run's routed database; synthesis is the base run's

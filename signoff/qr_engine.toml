@@ -1,11 +1,11 @@
 include = "signoff/qr_engine.limits.toml"
 design = "designs/qr_engine.json"
 
-# Run main's routed layout, built with the rebudgeted constraint set
+# Run main's routed layout after its ECO stage (flow variant eco)
 [files]
 synth = "build/qr_engine/main/results/asap7/qr_engine/base/1_2_yosys.v"
-odb = "build/qr_engine/main/results/asap7/qr_engine/base/6_final.odb"
-gds = "build/qr_engine/main/results/asap7/qr_engine/base/6_final.gds"
+odb = "build/qr_engine/main/results/asap7/qr_engine/eco/6_final.odb"
+gds = "build/qr_engine/main/results/asap7/qr_engine/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x28"

@@ -18,7 +18,7 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # Partition views; each corner's Liberty comes from a session of its own
-QR_ENGINE_VIEWS ?= build/qr_engine/main/results/asap7/qr_engine/base
+QR_ENGINE_VIEWS ?= build/qr_engine/main/results/asap7/qr_engine/eco
 export QR_ENGINE_LEF ?= $(QR_ENGINE_VIEWS)/qr_engine.lef
 export QR_ENGINE_LIB_SLOW ?= $(QR_ENGINE_VIEWS)/qr_engine_slow.lib
 export QR_ENGINE_LIB_FAST ?= $(QR_ENGINE_VIEWS)/qr_engine_fast.lib
