@@ -597,7 +597,12 @@ Flat timing reads the final netlist and parasitics of both levels, each
 partition instance with its own ``read_spef -path``. It times setup at SS
 and hold at SS and FF, with 5% on-chip variation and 10% on the SRAMs, whose
 view is typical only, so SRAM figures are estimates. The top's clock tree
-allows for the partition's insertion delay from its views. Cells are LVT
+allows for the partition's insertion delay from its views. The registers
+on port paths must be clocked within 47 ps (5% of the period) of the mean
+arrival over the top's registers. The tree builder does not aim for that,
+so after the tree those outside 25 ps of the mean get leaves of their own,
+tapped from the tree and delayed until they reach that band's near edge
+(flow/gre_top/port_clock.tcl). Cells are LVT
 first, with SLVT where timing needs it, and SLVT stays at most 35% of the
 cells at each level.
 

@@ -41,7 +41,21 @@ gre_top    eco      ECO rerouted    -62.3     -1,264.5  not read   .         0  
                                                                                            misses (flow report), not signed off
 gre_top    mesh     GDS, signoff    -64.1     -64.1     -18.5      .         0 (drt)  new M8/M9 mesh; IR 1.97% VDD, 2.18% VSS;
                                                                                            FAIL, DRC M9.W.5 x104 (runs/signoff.rst)
+qr_engine  main54   placement       +79.1     0         not read   .         .        outline 89.424 x 207.36 um
+qr_engine  main54   global route    +0.2      0         repaired   .         .        3,647 + 164 hold buffers
+qr_engine  main54   GDS, signoff    +15.7     0         +3.9       .         0        FAIL: electrical, 34 FF slew pins on one
+                                                                                           net (runs/signoff.rst); 54.14%
+qr_engine  main54   ECO, signoff    +16.1     0         +14.4      .         0        **PASS**, 54.22% of the 18,316 um2 core
+gre_top    trial    clock tree      .         .         .          .         .        early views of main54; port_clock.tcl
+                                                                                           trials, stopped at the tree
+gre_top    main54   placement       -110.2    -369.0    not read   .         .        L of 205,227 um2 (601.3 x 445.0 um box)
+gre_top    main54   clock tree      -31.1     .         +3.6       .         .        port registers -29.1 to +33.6 ps from the
+                                                                                           mean (SS, estimated); 38 hold buffers
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
+
+Runs main54 rebuild both levels from a clean build folder on the partition
+outline for 54% (flow of commits dd34d4c to dd962d5). Their figures are the
+flow's reports, signoff's (runs/signoff.rst) and the records below.
 
 Run ci1 is the CI script's placement of the partition on a clean clone of
 commit 817e2e6, whose RTL is that of commit 23ae995 (68,017 cells at
@@ -62,6 +76,8 @@ as main.
 
 Records:
 
+* `qr_engine: run main54, the partition at 54% utilization <qr_engine_main54.rst>`_
+* `gre_top: run main54 <gre_top_main54.rst>`_
 * `qr_engine: first synthesis and placement <qr_engine_placement.rst>`_
 * `gre_top: first floorplan and placement <gre_top_placement.rst>`_
 * `qr_engine: run main to GDS <qr_engine_main.rst>`_

@@ -8,6 +8,32 @@ below are signoff's own lines from those runs.
 qr_engine
 ---------
 
+Run main54, the partition at 54% utilization (runs/qr_engine_main54.rst),
+``signoff run signoff/qr_engine.toml -j 4 --record`` on its ECO variant
+(flow of commit dd962d5, 63 min): **SIGNOFF PASS qr_engine: 27 passed; not
+applicable: frozen, antenna, rebuilt, levels, goals, faults, record.**
+
+==============  ===========================================================
+Figure          Value
+==============  ===========================================================
+setup           +16.1 ps (SS), +124.4 ps (TT), +156.5 ps (FF), both modes
+hold            +14.4 ps (FF), +21.5 ps (TT), +34.1 ps (SS)
+utilisation     54.22%
+IR drop         0.70% (4.9 mV), against the partition's 1%
+power           45.56 mW
+mutants         control 70% (14 of 20, mutant 102 proved equivalent in this
+                run), all 93%
+DRC, LVS        pass (38 of 189 windows drawn)
+==============  ===========================================================
+
+The same layout before its ECO (``--record`` as well, 52 min) gave
+**SIGNOFF FAIL qr_engine: 26 passed; failed: electrical**: 34 pins over the
+320 ps slew limit at FF only, worst 333.4 ps, all on one net of 116 loads;
+setup +15.7 ps, hold +3.9 ps. The ECO buffered that net and raised the
+hold margin to 15 ps.
+
+The runs below were on the first outline (103.248 um wide, 46.8%).
+
 Fourth full run, with the rebudgeted constraints (constraints/qr_engine_func.sdc
 and the matching [[timing.port]] entries) on run main's unchanged layout,
 ``signoff run signoff/qr_engine.toml -j 4 --record`` (51.5 min): **SIGNOFF
