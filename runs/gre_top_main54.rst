@@ -31,8 +31,24 @@ placement       -110.2     -369.0      not read   ideal clocks, res_ready to the
 clock tree      -31.1      .           +3.6       after repair in a session of its own;
                                                   38 hold buffers, 9 min in all
 global route    -40.1      -56.9       0 misses   overflow 0, 6.09% of the resources used,
-                                                  128 hold buffers, 16 slew misses
+                                                  128 hold buffers, 16 slew misses, 8 min
+detailed route  .          .           .          0 violations after 12 passes, 62 min on
+                                                  12 threads
+finish          -56.4      -223.5      0 misses   234 slew misses (flow's final report on
+                                                  extracted parasitics)
 ==============  =========  ==========  =========  =========================================
+
+From an empty build folder, the stages of both levels took about 3 h 20
+min to the top's GDS (partition 62 min, its ECO and views 35 min, the top
+1 h 40 min), 3 h 48 min of wall time with the trials and restarts between
+them. A whole rebuild and sign-off now fits one working day.
+
+.. image:: gre_top_main54_final.png
+   :width: 80%
+
+*gre_top run main54 routed (``make gre_top-picture
+GRE_TOP_PICTURE_STAGE=6_final``): the eight partitions, the spines, the
+cross channel and the hub, with the notch at the north-east.*
 
 Port registers
 --------------
@@ -74,3 +90,43 @@ The worst path is res_ready to the result registers (u_res_tx/out_last[0],
 and six levels of u_res_tx's load logic, and the result registers now sit
 25 to 34 ps after the mean, where run main clocked them up to 77 ps after
 it. Six endpoints miss. Hold has no miss.
+
+Sign-off and own checks
+-----------------------
+
+The full sign-off of the routed top (runs/signoff.rst, 48 min on 13 jobs)
+passed every check but setup and slew, including those that failed on the
+first outline: port skew 40.4 ps against 47, IR drop 1.35% against 2%, DRC
+on 549 windows, the abstract and routing. Its verdict is FAIL only because
+five pending rows had nothing left to cover; they are removed.
+
+============================  ==================================================
+Check                         Result
+============================  ==================================================
+flat timing                   setup -56.4 ps (SS, 11 endpoints, TNS -235.5 ps),
+(scripts/flat_timing.sh -r    hold +0.9 ps (SS) and +6.7 ps (FF); both levels'
+main54)                       final netlists and parasitics
+scan chains                   check_top_scan.py on 6_final.odb passes (16 clk_core
+                              chains of 3,465 or 3,466 flops, chain 16 of 68
+                              clk_fab flops); each of its four perturbations fails
+scan shift                    make scan-shift-gre_top on the routed top: PASS
+channels, outline             check_top_floorplan.py on the placed top: pass
+SLVT share                    16.2% at the tree
+============================  ==================================================
+
+Setup and slew
+--------------
+
+The worst setup path is the group bus from cross_data[80] to
+spine_data[0][336], as on the first outline. Its loads see 520 to 545 ps of
+slew. The two worst drivers (wire10036 and place8665) sit on repeater nets of
+about 190 um that were routed almost wholly on M2 (188.9 and 192.5 um of M2,
+1.2 and 1.4 um of M3). Global routing's estimate read 16 slew misses; the
+extracted database reads 234 at SS. The next run should hold long nets to
+M4 and above in global routing, and repair against extracted parasitics.
+
+The ECO stage (``make gre_top-eco``) was started on this database: its
+repair found 39 slew violations (45 buffers on 39 nets), resized 110
+instances for setup and added one hold buffer, and its incremental routing
+of 2,942 nets was under way when this record was written. It is not
+signed off.

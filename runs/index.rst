@@ -51,6 +51,12 @@ gre_top    trial    clock tree      .         .         .          .         .  
 gre_top    main54   placement       -110.2    -369.0    not read   .         .        L of 205,227 um2 (601.3 x 445.0 um box)
 gre_top    main54   clock tree      -31.1     .         +3.6       .         .        port registers -29.1 to +33.6 ps from the
                                                                                            mean (SS, estimated); 38 hold buffers
+gre_top    main54   global route    -40.1     -56.9     0 misses   0         .        6.09% of the resources; 16 slew misses
+gre_top    main54   detailed route  .         .         .          0         0        12 passes, 62 min on 12 threads
+gre_top    main54   GDS, signoff    -56.4     -220.8    +7.8       .         0        FAIL only on five obsolete pending rows;
+                                                                                           open: setup, 234 slew pins; port skew
+                                                                                           40.4 ps, IR 1.35% (runs/signoff.rst)
+flat       main54   both levels     -56.4     -235.5    +0.9       .         .        both levels extracted, top before its ECO
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Runs main54 rebuild both levels from a clean build folder on the partition

@@ -118,6 +118,48 @@ three w_imag captures    the last row of every pivot column is a zero
 gre_top
 -------
 
+Run main54, the top rebuilt on the partition at 54% (runs/gre_top_main54.rst),
+routed database finished without the ECO stage (``make gre_top-final``),
+``signoff run signoff/gre_top.toml -D
+run=build/gre_top/main/results/asap7/gre_top/base -j 13 --record``, flow of
+commit 0219ada, feed points from its own mesh: **SIGNOFF FAIL gre_top (not signed off): 22 passed; failed: macros,
+routing, ir, drc, clocks; open: slack, electrical; not applicable: frozen,
+antenna, rebuilt, faults, record.** The run took 48 min. Every check that
+failed did so only because its pending row had nothing left to cover; the
+open ones are the top's setup and slew.
+
+===========  ================================================================
+Check        Result
+===========  ================================================================
+slack        OPEN: setup -56.4 ps at SS (cross_data[80] to
+             spine_data[0][336]), 9 of 10,654 endpoints; hold passes at
+             every corner in both modes
+electrical   OPEN: 234 pins over the 320 ps slew limit at SS (worst 545.5
+             ps at wire10036/A), 140 at TT, 163 at FF
+clocks       passes: port skew 40.4 ps against 47 (88.5 ps on the first
+             outline), clock slew 51.9 ps against 60; failed only on its
+             pending row
+ir           passes: 1.35% (9.45 mV) against the top's 2%, VDD and VSS at
+             84 feed points each (2.18% on the first outline); failed only
+             on its pending row
+macros       passes; failed only on its pending row (the final views from
+             the first stage leave no early obstruction)
+routing      passes; failed only on its pending row
+drc          passes on 549 of 2,745 windows (0 judged markers; 368,792 in
+             the 18 rules that stock blocks break too); failed only on its
+             pending row (the 2.0 um M9 straps meet M9.W.5)
+lvs, levels  pass (metal and vias traced to the pins, the partitions by their
+             LEF); levels reads the partition's passing run
+others       lock, size, placement, design, structure, crossings, equiv,
+             parasitics, corners, grid, coverage, constrained, exceptions,
+             sdc, bench, gatesim, power (377.8 mW), rtl and mutants pass
+===========  ================================================================
+
+Hold +7.8 ps (FF), +18.2 ps (TT), +22.1 ps (SS); mean clock arrival 633 ps
+at SS. The five rows with nothing left to cover are removed from
+signoff/pending, which leaves setup and slew as this database's open items;
+signoff was not run again after the removal.
+
 First full run on the routed top of run main (before its ECO), with the
 partition's run-main views, ``signoff run signoff/gre_top.toml -j 8
 --record`` (about 2 h; its last check, DRC on 621 of 3,105 windows, ended at 7,176 s):
