@@ -127,6 +127,9 @@ M4 and above in global routing, and repair against extracted parasitics.
 
 The ECO stage (``make gre_top-eco``) was started on this database: its
 repair found 39 slew violations (45 buffers on 39 nets), resized 110
-instances for setup and added one hold buffer, and its incremental routing
-of 2,942 nets was under way when this record was written. It is not
-signed off.
+instances for setup and added one hold buffer. Its incremental routing of
+2,942 nets on four threads left 8,057 violations after the first pass
+(57 min) and stood at 4,298 halfway through the second when this record was
+written; it has no routed result and is not signed off. The base run's
+detailed routing of every net took 62 minutes on 12 threads, so the next
+ECO should run on more threads or route fewer neighbouring nets.
