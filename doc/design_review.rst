@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work began by working concrete cases
 through it, and a second reading found R-1 to R-6. The revised top clock
 distribution was reviewed before it was built (DR-15 to DR-18), and a
-reading of the first routed top found C-1 to C-7. Each row gives the
+reading of the first routed top found C-1 to C-7, and run clean1 C-8. Each row gives the
 failing case, its severity, the fix now in the specification or the reason
 for none, and the test or run that covers it.
 
@@ -306,3 +306,19 @@ for none, and the test or run that covers it.
        delay chains are gone with C-2. Recovering the partition's cells is
        later work.
      - scripts/hold_account.tcl on run main54's ECO database.
+   * - C-8
+     - The 672 result-skid registers, placed edge to edge before global
+       placement, and the collector logic that the placer packed around
+       them filled a 40 x 20 um patch of the cross channel at up to 99% of
+       its free area. Every marker of the top's detailed routing lay there
+       after its fifth pass, and the router had not finished after 18
+       passes (run clean1).
+     - serious
+     - Cells of 5 um bins over 60% are padded by half their width on each
+       side and legalized, twice, before the placement stage's
+       legalization (flow/gre_top/pre_detail_place.tcl). Padding the patch
+       at global route instead (flow/gre_top/spread_grt.tcl) routed worse,
+       and gaps between the skid registers were filled by the placer.
+     - Run main4's placement (densest bin 66%, runs/gre_top_clean1.rst,
+       section "The dense patch"). Its detailed routing is not yet run, so
+       the case stays open.

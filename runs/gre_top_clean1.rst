@@ -108,17 +108,119 @@ misses at the same point.
 Detailed routing
 ----------------
 
-``make gre_top-route GRE_TOP_CORES=10`` started detailed routing at 14:14
-and was still running when this record was committed: the first pass took
-about 40 minutes and ended with 12,390 violations, the second took about 23
-minutes and ended with 5,291 (DRT-0195 lines of 5_2_route.tmp.log). Run
-trunk1's whole detailed routing took 57 minutes on 9 threads, and this
-machine also took 50.5 minutes for the partition's, against 25 minutes in
-run main54's record, so the passes here run at about half that speed. The
-routed database, its finish stage, its ECO stage and its sign-off are not
-part of this record; nothing here says whether its extracted slew misses
-are gone.
+Detailed routing of the top was started again from the saved global-route
+database (``make gre_top-droute GRE_TOP_CORES=14``, same clone and build
+folder), since the machine kept the build folder. The violation counts are
+the DRT-0199 lines of 5_2_route.tmp.log (the earlier version of this record
+quoted the "Completing 100%" lines, 12,390 and 5,291, which leave out the
+last recheck); pass 0 and pass 1 gave the same counts on 14 threads as on 10.
 
-What was not done: run clean1's top was not routed to the end, finished or
-signed off within the session; ``make signoff`` has not yet passed at the
-top; flat timing, the top's own checks and the hand-off were not run on it.
+=====  ==========  =======  =====================================================
+Pass   Violations  Minutes  Notes
+=====  ==========  =======  =====================================================
+0      15,995      25.0     all tiles; about 14 threads busy
+1      5,417       30.6
+2      4,806       10.1
+3      2,391       12.5
+4      2,000       8.3
+5      1,885       7.5      every marker in one 40 x 20 um patch (below)
+6-9    1,498 to    5.6 to
+       1,032       7.7
+10-16  793 to 236  10 to    one thread busy: a single worker on the patch
+                   15
+17     1,903       .        the router's wider rip-up of its later passes
+=====  ==========  =======  =====================================================
+
+Run trunk1's detailed routing had ended clean after 10 passes (57 min); this
+one had not after 18 passes and about 3 h 40 min, and was left running,
+with no routed database from it, when this record was written.
+
+The dense patch
+---------------
+
+The drc report of pass 5 (5_route_drc.rpt-5.rpt, 1,885 markers) puts every
+marker in x 230 to 270 um, y 210 to 230 um: end-of-line keep-outs on M2 to
+M5, shorts on M2 to M4, and cut spacing on V3 and V4, with u_collector nets
+in 3,025 of the markers' sources and top-level repeater and clock nets in
+the rest. Cell area over free area in 5 um bins (an odb script on
+3_place.odb, 4_cts.odb and 5_1_grt.odb) shows the cause:
+
+* At placement the bins at x 240 to 255, y 210 to 220 um were filled to 84
+  to 99% of their free area, beside rows at y 230 to 245 um that were
+  almost empty; the top's mean over its free area is 9%.
+* The patch holds 1,510 cells: 624 u_collector/skid_data registers, their
+  collector logic (820 cells) and a few repeaters. flow/gre_top/stages.tcl
+  puts every result-skid register (672 with skid_count) edge to edge on the
+  free site nearest the mean of the partitions' result pins before global
+  placement, and the placer then packed the collector logic around them.
+* The tree's repair and hold cells added little to it (4_cts.odb reads the
+  same bins within 5 points).
+
+Three ways to open the patch were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - Outcome
+   * - main2
+     - stages.tcl leaves a free stretch of each skid register's width
+       beside it
+     - Placement only: the densest bins still 97 to 100% (the placer filled
+       the gaps with collector logic); change not kept.
+   * - main3
+     - flow/gre_top/spread_grt.tcl on run clean1's 5_1_grt.odb (``make
+       gre_top-spread``): cells in bins over 75% padded by 70% of their
+       width, legalized, their nets routed again, then the global-route
+       stage's repair
+     - Global route: setup -6.7 ps, hold +23.9 ps, 32 slew misses.
+       Detailed routing: 22,991 and 11,439 violations after passes 0 and 1
+       (run clean1: 15,995 and 5,417); stopped.
+   * - main4
+     - flow/gre_top/pre_detail_place.tcl before the placement stage's
+       legalization: cells in bins over 60% padded by half their width on
+       each side and legalized, twice; the padding then off
+     - Placement: densest bin 66% (run clean1: 99%), worst slack +79.2 ps
+       with ideal clocks (run clean1: +94.1 ps). Clock tree and routing
+       below.
+
+Padding by a fixed two sites (the first try on main3) took the patch only
+from 99 to 86%, since the skid registers are wide scan flops; hence the
+padding by a share of each cell's width. In main3 the spreading at global
+route moved 4,271 cells and routed their nets again, and detailed routing
+started twice as badly, so opening the patch belongs in placement. The
+placement-stage hook stands in the flow from this commit on (config.mk's
+PRE_DETAIL_PLACE_TCL). Its first run failed the placement stage's check
+(DPL-0033: three padding violations after the stage's improvement and
+mirroring), so the hook now takes the padding off once the cells stand
+apart.
+
+Run main4
+---------
+
+Run main4 is the top from synthesis with pre_detail_place.tcl in the
+placement stage, at this record's commit, on the partition views of run
+clean1 (``make gre_top-place``, ``gre_top-cts`` and ``gre_top-route`` with
+4, 6 and 10 threads; global placement 15 min). Figures at global route come
+from ``make gre_top-grt-check`` (flow/gre_top/grt_check.tcl, a session of
+its own with global-route parasitics and both corners).
+
+==============  =========  =========  =========  ==========================================
+Stage           WNS (ps)   TNS (ps)   Hold (ps)  Notes
+==============  =========  =========  =========  ==========================================
+placement       +79.2      0          .          ideal clocks; 19 bins over 60% padded,
+                                                 then 6; densest 5 um bin 66%
+clock tree      -4.0       .          +24.8      1,295 repair buffers; 5,348 hold buffers
+                                                 (before repair -79.9 ps, 4,081 endpoints)
+global route    -6.6       -31.9      +23.8      overflow 0, 6.54% of the resources; 0 slew
+                                                 and capacitance misses at the full limits;
+                                                 the misses are u_res_tx's out_record
+                                                 registers, as on run clean1
+==============  =========  =========  =========  ==========================================
+
+The tree's hold repair put 5,348 buffers where run clean1's put 642. Both
+runs' worst hold endpoints before the repair were u_ch_rx's port registers
+(port_data, -79.9 ps here against -65.5 ps), and run clean1's repair
+stopped at +0.7 ps against the 25 ps margin where this one reached +24.8;
+why the spread placement needs so many more is not yet found.

@@ -85,8 +85,16 @@ gre_top    clean1   global route    stopped   .         .          .         .  
                                                                                            nets; make signoff failed there
 gre_top    clean1   global route    -8.3      -12.8     +21.4      0         .        rule off; 0 slew misses at full limits;
                                                                                            6.60% of the resources
-gre_top    clean1   detailed route  .         .         .          .         5,291    after 2 passes (63 min on 10 threads);
-                                                                                           not finished in the session
+gre_top    clean1   detailed route  .         .         .          .         1,903    236 after 17 passes, then 1,903; all in one
+                                                                                           dense patch; about 3 h 40 min, not ended
+gre_top    main2    placement       .         .         .          .         .        gaps beside the skid registers: densest
+                                                                                           bins still 97-100%; not kept
+gre_top    main3    global route    -6.7      .         +23.9      .         11,439   clean1's GRT database spread and repaired;
+                                                                                           32 slew misses; DRT worse, stopped
+gre_top    main4    placement       +79.2     0         not read   .         .        pre_detail_place.tcl: densest bin 66%
+gre_top    main4    clock tree      -4.0      .         +24.8      .         .        1,295 repair and 5,348 hold buffers
+gre_top    main4    global route    -6.6      -31.9     +23.8      0         .        0 slew and capacitance misses; 6.54% of
+                                                                                           the resources
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Runs main54 rebuild both levels from a clean build folder on the partition

@@ -54,6 +54,8 @@ export FOOTPRINT_TCL = flow/gre_top/pins.tcl
 
 # Placement
 export PLACE_DENSITY = 0.50
+# Dense patches opened before the placement stage's legalization
+export PRE_DETAIL_PLACE_TCL = flow/gre_top/pre_detail_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

@@ -23,7 +23,7 @@ GRE_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 	WORK_HOME=$(GRE_TOP_WORK) NUM_CORES=$(GRE_TOP_CORES) QR_ENGINE_VIEWS=$(QR_ENGINE_VIEWS) \
 	DONT_USE_CELLS="$(GRE_TOP_DONT_USE)"
 
-.PHONY: gre_top-synth gre_top-floorplan gre_top-place gre_top-cts gre_top-route gre_top-droute gre_top-final gre_top-eco gre_top-mesh \
+.PHONY: gre_top-synth gre_top-floorplan gre_top-place gre_top-cts gre_top-route gre_top-spread gre_top-grt-check gre_top-droute gre_top-final gre_top-eco gre_top-mesh \
 	gre_top-early gre_top-floorplan-check gre_top-power-sources gre_top-signoff gre_top-picture \
 	gre_top-placed-timing gre_top-scan-check gre_top-clock-record
 
@@ -44,6 +44,20 @@ gre_top-cts:
 
 gre_top-route:
 	$(GRE_TOP_ORFS) QR_ENGINE_VIEWS=$(GRE_TOP_ROUTE_VIEWS) do-route
+
+# The dense patches of the globally routed top opened, and their nets routed
+# again (flow/gre_top/spread_grt.tcl); 5_1_grt.odb is rewritten and the dense
+# database kept beside it
+SPREAD_THRESHOLD ?= 0.75
+SPREAD_SITES ?= 1
+SPREAD_SHARE ?= 0.7
+gre_top-spread:
+	$(GRE_TOP_ORFS) QR_ENGINE_VIEWS=$(GRE_TOP_ROUTE_VIEWS) run RUN_SCRIPT=flow/gre_top/spread_grt.tcl RUN_LOG_NAME_STEM=5_1_spread \
+	  SPREAD_THRESHOLD=$(SPREAD_THRESHOLD) SPREAD_SITES=$(SPREAD_SITES) SPREAD_SHARE=$(SPREAD_SHARE)
+
+# Timing and electrical misses of the global-route database, in a session of its own
+gre_top-grt-check:
+	$(GRE_TOP_ORFS) QR_ENGINE_VIEWS=$(GRE_TOP_ROUTE_VIEWS) run RUN_SCRIPT=flow/gre_top/grt_check.tcl RUN_LOG_NAME_STEM=grt_check
 
 # Detailed routing, fill and the routed copy from the saved global-route database
 gre_top-droute:
