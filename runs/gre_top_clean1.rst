@@ -129,10 +129,11 @@ Pass   Violations  Minutes  Notes
 10-16  793 to 236  10 to    one thread busy: a single worker on the patch
                    15
 17     1,903       .        the router's wider rip-up of its later passes
+18-20  765 to 216  .
 =====  ==========  =======  =====================================================
 
 Run trunk1's detailed routing had ended clean after 10 passes (57 min); this
-one had not after 18 passes and about 3 h 40 min, and was left running,
+one had not after 21 passes and about 5 h 25 min, and was left running,
 with no routed database from it, when this record was written.
 
 The dense patch
@@ -224,3 +225,10 @@ runs' worst hold endpoints before the repair were u_ch_rx's port registers
 (port_data, -79.9 ps here against -65.5 ps), and run clean1's repair
 stopped at +0.7 ps against the 25 ps margin where this one reached +24.8;
 why the spread placement needs so many more is not yet found.
+
+Detailed routing of run main4 (10 threads, beside the other jobs) was still
+running when this record was committed: 13,758 violations after pass 0
+(33 min; run clean1 15,995), and 6,717 at 60% of pass 1, where run clean1
+had 9,171. Run clean1's own routing, left running, was at 216 violations
+after pass 20 at the same time. Whether run main4 routes clean, and its
+finish, ECO stage and sign-off, are not part of this record.
