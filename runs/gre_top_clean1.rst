@@ -228,7 +228,7 @@ why the spread placement needs so many more is not yet found.
 
 Detailed routing of run main4 (10 threads, beside the other jobs) was still
 running when this record was committed: 13,758 violations after pass 0
-(33 min; run clean1 15,995), and 6,717 at 60% of pass 1, where run clean1
-had 9,171. Run clean1's own routing, left running, was at 216 violations
+(33 min; run clean1 15,995) and 3,125 after pass 1 (38 min; run clean1
+5,417). Run clean1's own routing, left running, was at 216 violations
 after pass 20 at the same time. Whether run main4 routes clean, and its
 finish, ECO stage and sign-off, are not part of this record.
