@@ -86,7 +86,7 @@ Stages
 Stage           WNS (ps)   TNS (ps)   Hold (ps)  Notes
 ==============  =========  =========  =========  ==========================================
 clock tree      -2.5       .          +0.7       after repair in its own session: 1,294
-                                                 buffers by repair_design, 642 hold
+                                                 buffers by repair_design, 5,184 hold
                                                  buffers; before repair +25.5 and -65.5
                                                  (4,237 hold endpoints)
 global route    -8.3       -12.8      +21.4      overflow 0 after extra iterations, 6.60%
@@ -212,7 +212,7 @@ Stage           WNS (ps)   TNS (ps)   Hold (ps)  Notes
 ==============  =========  =========  =========  ==========================================
 placement       +79.2      0          .          ideal clocks; 19 bins over 60% padded,
                                                  then 6; densest 5 um bin 66%
-clock tree      -4.0       .          +24.8      1,295 repair buffers; 5,348 hold buffers
+clock tree      -4.0       .          +24.8      1,295 repair buffers; 5,262 hold buffers
                                                  (before repair -79.9 ps, 4,081 endpoints)
 global route    -6.6       -31.9      +23.8      overflow 0, 6.54% of the resources; 0 slew
                                                  and capacitance misses at the full limits;
@@ -220,11 +220,24 @@ global route    -6.6       -31.9      +23.8      overflow 0, 6.54% of the resour
                                                  registers, as on run clean1
 ==============  =========  =========  =========  ==========================================
 
-The tree's hold repair put 5,348 buffers where run clean1's put 642. Both
-runs' worst hold endpoints before the repair were u_ch_rx's port registers
-(port_data, -79.9 ps here against -65.5 ps), and run clean1's repair
-stopped at +0.7 ps against the 25 ps margin where this one reached +24.8;
-why the spread placement needs so many more is not yet found.
+The tree stage's log reads 5,348 hold buffers here and 642 on run clean1
+(RSZ-0032), but that figure counts only the repair's last pass: the
+instances named hold* in the two tree databases number 5,262 here and
+5,184 on run clean1 (counted by odb on 4_cts.odb of both runs). The two
+runs differ in how the repair ended, not in its size: run clean1's stopped
+with RSZ-0064 at +0.9 ps on u_ch_rx/port_valid against the 25 ps margin,
+this one's reached +24.8 ps. Walking forward from each hold buffer of run
+main4 to the first cell that is not one, 4,481 of the 5,262 end on a scan
+flop's SI pin (u_counters 1,206, registers outside the modules 992,
+u_sorter 912, u_collector 587, u_ch_rx 352, the rest 432), 297 on a
+register's D pin (216 of them u_ch_rx's port registers, whose input budget
+holds data from the pins only briefly), and 484 on other logic. The cause
+of the SI share is the flow's hold margin: a chain's direct hop from one
+flop's QN to the next flop's SI has less than the 25 ps that the tree
+stage's repair keeps (HOLD_SLACK_MARGIN), so nearly every hop gets a
+buffer. Recovering them (a smaller margin on shift paths alone, or chains
+stitched through the flops' own delay) is later work; the buffers are 11%
+of the top's cells and 0.3% of its area.
 
 Detailed routing of run main4 (10 threads, beside the other jobs) was still
 running when this record was committed: 13,758 violations after pass 0

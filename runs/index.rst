@@ -79,7 +79,7 @@ qr_engine  main54   signoff again   +16.1     0         +14.4      .         0  
                                                                                            the die-area goal; top levels then PASS
 qr_engine  clean1   GDS, signoff    +16.1     0         +14.4      .         0        **PASS** in make signoff from a clean
                                                                                            checkout (runs/gre_top_clean1.rst)
-gre_top    clean1   clock tree      -2.5      .         +0.7       .         .        trunk1's tree; 1,294 repair buffers, 642
+gre_top    clean1   clock tree      -2.5      .         +0.7       .         .        trunk1's tree; 1,294 repair buffers, 5,184
                                                                                            hold buffers, no net over 140 um left
 gre_top    clean1   global route    stopped   .         .          .         .        GRT-0229 with the long_hop rule on 299
                                                                                            nets; make signoff failed there
@@ -92,7 +92,7 @@ gre_top    main2    placement       .         .         .          .         .  
 gre_top    main3    global route    -6.7      .         +23.9      .         11,439   clean1's GRT database spread and repaired;
                                                                                            32 slew misses; DRT worse, stopped
 gre_top    main4    placement       +79.2     0         not read   .         .        pre_detail_place.tcl: densest bin 66%
-gre_top    main4    clock tree      -4.0      .         +24.8      .         .        1,295 repair and 5,348 hold buffers
+gre_top    main4    clock tree      -4.0      .         +24.8      .         .        1,295 repair and 5,262 hold buffers
 gre_top    main4    global route    -6.6      -31.9     +23.8      0         .        0 slew and capacitance misses; 6.54% of
                                                                                            the resources
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
