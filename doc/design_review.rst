@@ -242,8 +242,12 @@ for none, and the test or run that covers it.
        adds at most 32 sinks a net, 30% slew and 20% capacitance margins
        and split_long_nets.tcl for sinks beyond 140 um: no net was left
        with such a sink after the tree, and global route read 0 misses.
-       Its extracted count is not yet measured (its detailed routing did
-       not end within the session), so the case stays open.
+       Its detailed routing did not end. Run main4 (runs/gre_top_main4.rst)
+       read 0 misses at global route and 12 after extraction, all of them
+       repeater nets of about 190 um between two spines over two
+       partitions, where no repeater can stand; the slew stage gives them
+       BUFx24 drivers and three times the spacing. The case stays open
+       until a signed-off top shows none.
    * - C-2
      - The top's clock was the tree builder's, with registers at about
        633 ps (SS), partition pins at about 430 ps, chains of up to 22
@@ -267,8 +271,12 @@ for none, and the test or run that covers it.
        28 minutes on run main54, so the full router stays the stage's
        default. The stage now repairs only what misses on the top
        (ECO_REPAIR_ON_MISS), so a clean routed top passes it without a
-       reroute, and bounds its routing to 20 passes. Open: not yet run on a
-       routed top with these changes.
+       reroute, and bounds its routing to 20 passes. On run main4 it
+       changed 85 cells, released 3,715 nets and the full router took 71
+       minutes to 0 violations, so the minutes asked for are not met by the
+       ECO stage. The slew stage after it routes with every other wire held:
+       29 nets, 0 violations after two passes, 886 s, and 36,977 held nets
+       unaltered (runs/gre_top_main4.rst). Open for the ECO stage itself.
    * - C-4
      - res_ready reached the result registers through an input buffer and
        six levels of load logic, -40.1 ps at the 500 ps budget.
@@ -303,8 +311,10 @@ for none, and the test or run that covers it.
      - minor
      - The partition's hold cells are accounted by class, with their
        causes (runs/qr_engine_main54.rst, section "Hold cells"). The top's
-       delay chains are gone with C-2. Recovering the partition's cells is
-       later work.
+       delay chains are gone with C-2; its 5,262 hold buffers of run main4
+       are accounted by endpoint, 4,481 of them on scan shift hops under the
+       25 ps margin (runs/gre_top_clean1.rst, section "Run main4").
+       Recovering either level's cells is later work.
      - scripts/hold_account.tcl on run main54's ECO database.
    * - C-8
      - The 672 result-skid registers, placed edge to edge before global
@@ -320,5 +330,6 @@ for none, and the test or run that covers it.
        at global route instead (flow/gre_top/spread_grt.tcl) routed worse,
        and gaps between the skid registers were filled by the placer.
      - Run main4's placement (densest bin 66%, runs/gre_top_clean1.rst,
-       section "The dense patch"). Its detailed routing is not yet run, so
-       the case stays open.
+       section "The dense patch") and its detailed routing: 0 violations
+       after 9 passes in 74 minutes, against run clean1's 216 after 21
+       passes and 5 h 25 min (runs/gre_top_main4.rst). Closed.

@@ -24,7 +24,7 @@ GRE_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 	DONT_USE_CELLS="$(GRE_TOP_DONT_USE)"
 
 .PHONY: gre_top-synth gre_top-floorplan gre_top-place gre_top-cts gre_top-route gre_top-spread gre_top-grt-check gre_top-droute gre_top-final gre_top-eco gre_top-mesh \
-	gre_top-early gre_top-floorplan-check gre_top-power-sources gre_top-signoff gre_top-picture \
+	gre_top-slew gre_top-early gre_top-floorplan-check gre_top-power-sources gre_top-signoff gre_top-picture \
 	gre_top-placed-timing gre_top-scan-check gre_top-clock-record
 
 gre_top-synth:
@@ -111,6 +111,32 @@ endif
 	$(GRE_TOP_ORFS) FLOW_VARIANT=eco do-finish
 	$(GRE_TOP_ORFS) FLOW_VARIANT=eco do-gds
 
+# Slew misses left by the ECO stage, in the flow variant slew: long two-pin
+# nets split by buffers of their repeater type (flow/eco/slew_split.tcl), only
+# the changed nets routed with every other wire held (flow/eco/route_changed.tcl,
+# up to three passes), the held wires checked unchanged, then finish and GDS.
+GRE_TOP_SLEW = $(GRE_TOP_WORK)/results/asap7/gre_top/slew
+gre_top-slew:
+	mkdir -p $(GRE_TOP_SLEW)
+	cp $(GRE_TOP_ECO)/5_route.odb $(GRE_TOP_SLEW)/5_3_routed.odb
+	cp $(GRE_TOP_ECO)/5_route.sdc $(GRE_TOP_SLEW)/5_route.sdc
+	$(GRE_TOP_ORFS) FLOW_VARIANT=slew run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(GRE_TOP_ORFS) FLOW_VARIANT=slew run RUN_SCRIPT=flow/eco/slew_split.tcl RUN_LOG_NAME_STEM=5_4_slew_split \
+	  ECO_SDC=$(GRE_TOP_SDC)
+	rm -f $(GRE_TOP_SLEW)/5_4_eco_released.txt $(GRE_TOP_SLEW)/5_4_eco_release.odb
+	$(GRE_TOP_ORFS) FLOW_VARIANT=slew run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
+	  || $(GRE_TOP_ORFS) FLOW_VARIANT=slew run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_2 \
+	       ECO_ROUTE_INPUT=5_4_eco_release.odb \
+	  || $(GRE_TOP_ORFS) FLOW_VARIANT=slew run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_3 \
+	       ECO_ROUTE_INPUT=5_4_eco_release.odb
+	touch $(GRE_TOP_SLEW)/5_4_eco_released.txt
+	openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_SLEW)/5_3_routed.odb $(GRE_TOP_SLEW)/5_route.odb \
+	  --released $(GRE_TOP_SLEW)/5_4_eco_released.txt
+	! openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_SLEW)/5_3_routed.odb $(GRE_TOP_SLEW)/5_route.odb \
+	  --released $(GRE_TOP_SLEW)/5_4_eco_released.txt --perturb
+	$(GRE_TOP_ORFS) FLOW_VARIANT=slew do-finish
+	$(GRE_TOP_ORFS) FLOW_VARIANT=slew do-gds
+
 # The routed top with only the new M8/M9 mesh, in the flow variant mesh: the
 # database that the second full sign-off read, while the ECO's routing was
 # not clean
@@ -132,7 +158,7 @@ gre_top-early: gre_top-place
 
 # Feed points for the ir check, from the supply mesh of the final database after the ECO
 gre_top-power-sources:
-	GRE_TOP_ODB=$(GRE_TOP_ECO)/6_final.odb GRE_TOP_POWER=signoff/gre_top.power.toml \
+	GRE_TOP_ODB=$(GRE_TOP_SLEW)/6_final.odb GRE_TOP_POWER=signoff/gre_top.power.toml \
 	openroad -exit -no_init flow/gre_top/power_sources.tcl
 
 gre_top-signoff:

@@ -1,0 +1,106 @@
+Top run main4: routed, ECO stage and slew stage
+================================================
+
+Run main4 is the top from synthesis with the placement stage's dense-patch
+fix (flow/gre_top/pre_detail_place.tcl), on the partition views of run
+clean1; its placement, tree and global route are in runs/gre_top_clean1.rst,
+section "Run main4". This record takes it from the saved global-route
+database to sign-off, on the flow of this record's commit.
+
+Detailed routing
+----------------
+
+``make gre_top-droute GRE_TOP_RUN=main4 GRE_TOP_CORES=12`` (12 threads,
+pinned to 12 cores, nothing else heavy beside it) from 5_1_grt.odb. The
+router's own figures (5_2_route.log):
+
+=====  ==========  ========
+Pass   Violations  Minutes
+=====  ==========  ========
+0      13,758      24.2
+1      3,125       29.0
+2      2,430       7.9
+3      331         6.1
+4      100         2.2
+5      13          2.5
+6      10          0.4
+7      10          0.4
+8      0           1.4
+=====  ==========  ========
+
+74 minutes in all (peak 18.3 GB), against run clean1's 216 violations after
+21 passes and 5 h 25 min on the same netlist without the placement fix. The
+drc report of pass 5 put its 13 markers in two 20 um bins (x 260, y 200: 10;
+x 160, y 200: 3), no longer in one patch. The placement fix is what changed
+between the two runs; design review row C-8 is closed by this run.
+
+ECO stage
+---------
+
+``make gre_top-eco GRE_TOP_RUN=main4 GRE_TOP_CORES=12`` (93 min to GDS).
+flow/eco/eco.tcl read the routed database with its extracted parasitics
+(one session) and repaired only what missed (ECO_REPAIR_ON_MISS):
+
+- extracted: setup -16.6 ps, hold +0.6 ps, 12 slew and 0 capacitance misses;
+- repair_design: 12 buffers on the 12 nets; repair_timing to the 40 ps
+  setup margin: 100 cells resized, none inserted; hold to the 5 ps margin:
+  4 hold buffers;
+- 85 cells added or changed, 3,534 nets of their neighbours released, 3,715
+  nets routed again by the full router: 9,290, 1,387, 990, 232, 89, 5, 5, 0
+  violations after passes 0 to 7, 71 min on 12 threads (5_4_eco.log).
+
+The finish report read setup +37.8 ps and 10 slew misses, the worst 668.6
+ps at wire10853/A against 320. Reading the nets (odb on 5_route.odb of the
+base and ECO variants): each is a repeater net of about 190 um between two
+spines, from a BUFx12 over two partitions and the plain channel between
+them to a BUFx12, and repair_design had met its miss by putting a BUFx2
+next to the BUFx12 driver, so that the weak buffer drove the whole wire.
+This is a weakness of the ECO stage's slew repair on extracted parasitics
+that is not mended in flow/eco/eco.tcl; the slew stage below undoes it.
+
+Full ``signoff run signoff/gre_top.toml -j 13 --record`` on the ECO variant
+(``-D run=.../eco``, 88 min, 82 of them DRC): **SIGNOFF FAIL gre_top: 26
+passed; failed: slack, clocks; open: electrical.** Slack failed only on the
+pending row gre_top:slack, which nothing failed under any more (the row is
+now removed): setup +37.8 ps at SS (u_qr_5/rate_valid to a result-skid
+register), hold +5.5 ps at FF (res_ready to u_res_tx/res_last) and +38.2 ps
+at SS, in both modes. Port skew of clk_core at SS 46.9 ps against the 47.05
+ps bound (0 of 201 port registers over), 29.3 ps at TT, 28.7 ps at FF. DRC,
+LVS, IR drop, equivalence, gate-level simulation and the rest passed.
+Clocks failed on clock slew at TT: 83.0 ps against 60 at
+spine_data[0][404]/CLK, 8 of 4,803 pins over. Electrical (open under the
+old pending row) read the 10 signal slew misses above at SS, TT and FF.
+
+A session of OpenSTA on the ECO variant's final netlist and SPEF with the
+TT libraries read the same 83.0 ps at that pin, and named the 8 sinks over
+60 ps: the six far sinks of clknet_leaf_11_clk_tap_d_out (22 sinks lie
+within 10 um of its driver, 6 from 38 to 87 um away along the spine:
+spine_data[0][404], spine_sat[4] to [7] and spine_floor[6]) and two of
+u_counters' sat_pair registers. At the slow corner the same pins read 1.08
+to 1.15 times their TT slew.
+
+Slew stage
+----------
+
+``make gre_top-slew GRE_TOP_RUN=main4 GRE_TOP_CORES=4``
+(flow/eco/slew_split.tcl, then flow/eco/route_changed.tcl and
+scripts/check_eco_wires.py) goes on from the ECO variant's routed database.
+Its first two versions were not kept: a buffer halfway along each 190 um
+net found no site, since the plain channel between two partitions has no
+rows, and the legalizer put every such buffer back beside a spine (95 um
+from its point). The version in the flow:
+
+- signal nets: the nine BUFx2 cells that the ECO stage put beside their
+  drivers were removed, the ten drivers went from BUFx12 to BUFx24, and the
+  ten nets took the long_hop rule (three times the spacing on M4 to M7);
+- clock nets: register clock pins over 60 ps at the slow corner (about 53
+  ps at TT) lay on three leaf nets; each leaf driver got a twin of its own
+  cell on its input net at the far sinks' centre, and the far sinks moved
+  to it (6 sinks of clknet_leaf_11_clk_tap_d_out, 4 of
+  clknet_4_11__leaf_clk_tap_b_out, 12 of clknet_leaf_4_clk_tap_d_out);
+- 13 cells added or changed, 29 nets released; the incremental global route
+  gave the nine clock nets no guides, so the stage routed the whole top
+  globally again for them; the held routing (every other net held as a
+  special net) took 27 violations after its first pass and 0 after its
+  second, 886 s on 4 threads; check_eco_wires: 36,977 held nets with
+  705,028 shapes, none altered, 0 changed nets unrouted, PASS.
