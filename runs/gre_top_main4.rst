@@ -104,3 +104,64 @@ from its point). The version in the flow:
   special net) took 27 violations after its first pass and 0 after its
   second, 886 s on 4 threads; check_eco_wires: 36,977 held nets with
   705,028 shapes, none altered, 0 changed nets unrouted, PASS.
+
+Full ``signoff run signoff/gre_top.toml -j 14 --record`` on the slew
+variant: electrical passed (0 signal slew misses; the old pending row
+gre_top:electrical, which nothing failed under any more, is now removed)
+and clock slew passed at every corner, but two new misses came with it:
+
+- hold at FF, -2.5 ps on one of 10,641 endpoints (cross_data[33] to
+  spine_data[0][161], both modes);
+- port skew of clk_core at SS, 47.37 ps against 47.05 (spine_data[0][380]
+  at 584.4 ps, the mean of the 201 port registers at 631.8 ps; before the
+  stage 584.3 and 631.2 ps, 46.89 ps). The earliest register did not move;
+  the mean did, by 0.6 ps. The stage's only clock changes are the three
+  twins, their leaf nets and the two parent nets routed again, so the shift
+  comes from those sinks' arrivals (not broken down by register here). Run main4's distribution keeps this spread only
+  0.16 ps inside its bound, so any change to the leaves can break it.
+
+Hold stage
+----------
+
+``make gre_top-hold GRE_TOP_RUN=main4 GRE_TOP_CORES=4`` runs the ECO
+stage's repair (flow/eco/eco.tcl, ECO_REPAIR_ON_MISS, ECO_ROUTE_CHANGED) on
+the slew variant's routed database and its own extraction: 0 slew and 0
+capacitance misses, setup +37.8 ps (no repair), hold -2.5 ps against the
+5 ps margin; 5 hold buffers, 10 nets routed with every other wire held,
+check_eco_wires PASS (37,001 held nets, none altered; the perturbed copy
+fails as it must). ``signoff run ... --only slack,clocks,electrical`` on
+the hold variant (``-D run=.../hold``): slack passed (30 of 30, every hold
+check at or above 0), electrical failed only on the old pending row
+gre_top:electrical (now removed), and clocks failed on the same port skew,
+47.37 ps against 47.05 at SS: the stage does not touch the clock. The hold
+variant has had no full sign-off.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh -r main4 -t .../slew/6_final.v`` (both levels
+extracted: the partition's ECO variant and the top's slew variant, all
+eight instances): at SS, setup +21.6 ps on clk_core (0 of 113,195
+endpoints missing), hold +26.6 ps; at FF, hold -2.5 ps on one endpoint, the
+same cross_data[33] to spine_data[0][161] path that the top's own sign-off
+of the slew variant read, so flat timing and the partition views agree on
+it. Flat timing of the hold variant was not run.
+
+.. image:: gre_top_main4_final.png
+   :width: 480
+
+*The top of run main4, slew variant, routed (make gre_top-picture with
+GRE_TOP_PICTURE_STAGE=6_final).*
+
+Next
+----
+
+- Port skew: the spread of run main4's port registers sits 0.16 ps inside
+  its bound before any leaf change, so the last clock changes need the
+  spread in their own check. A fix at the cause moves the earliest port
+  registers (spine_data[0][380] at 584.4 ps against the mean's 631.8) later
+  in the designed distribution, rather than twins at the leaves.
+- The ECO stage's slew repair should split nets as the slew stage does
+  rather than let repair_design put a weak buffer beside a strong driver.
+- A full sign-off and flat timing on the database that carries all three
+  stages.

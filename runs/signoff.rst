@@ -5,6 +5,39 @@ Each level was run whole with ``signoff run signoff/NAME.toml``, both modes
 (func and shift) in one run, the partition first. The verdicts and figures
 below are signoff's own lines from those runs.
 
+gre_top, run main4
+------------------
+
+Run main4's ECO variant (commit f079f24's flow up to the ECO stage;
+``signoff run signoff/gre_top.toml -j 13 --record -D run=.../eco -D
+base=.../base``, 88 min, 82 of them DRC on 549 of 2,745 windows):
+**SIGNOFF FAIL gre_top (not signed off): 26 passed; failed: slack, clocks;
+open: electrical; not applicable: frozen, antenna, rebuilt, faults,
+record.** Slack failed only on its pending row ("nothing fails under the
+pending row gre_top:slack: remove the row"): setup +37.8 ps at SS, hold
++5.5 ps at FF and +38.2 ps at SS in both modes. Clocks: "slew/func/TT:
+82.992 ps (at most 60), spine_data[0][404]$_DFF_P_/CLK; 8 of 4803 pins
+over", in both modes; port skew 46.89 ps at SS (at most 47.05), 29.3 ps at
+TT, 28.7 ps at FF. Electrical: 10 pins over at SS and TT, 9 at FF, worst
+wire10853/A 668.6 ps. IR drop 1.01% VDD, 0.90% VSS; DRC, LVS, routing,
+levels (the partition's report PASS), goals (die area 267,574 um2) and the
+function checks passed; power 378.1 mW. runs/signoff.csv holds this run's
+figures (``--record``).
+
+The slew variant (``-j 14 --record -D run=.../slew``, started on the
+same commit's slew stage): electrical passed, with the note that nothing
+fails under the pending row gre_top:electrical (the row is now removed);
+slack failed "hold/func/FF: -0.002496 ns (at least 0), cross_data[33]$_DFF_P_/QN
+to spine_data[0][161]$_DFF_P_/D; 1 of 10641 endpoints miss", and the same
+in shift; clocks failed "port_skew/func/SS/clk_core: 0.047371 ns (at most
+0.04705), spine_data[0][380]$_DFF_P_/CLK at 0.5844, mean 0.6318; 1 of 201
+port registers over", clock slew passing. Its verdict line is below in
+runs/gre_top_main4.rst where the run ended in time.
+
+The hold variant (``-j 3 --only slack,clocks,electrical``): **SIGNOFF
+FAIL (partial)**: slack passed (30 of 30), clocks failed on the same port
+skew (0.047372 ns), electrical only on the removed pending row.
+
 make signoff, run clean1
 ------------------------
 

@@ -5,7 +5,7 @@ OWN_CHECKS_QR_ENGINE ?= build/qr_engine/main/results/asap7/qr_engine/base
 OWN_CHECKS_QR_ENGINE_FINAL ?= build/qr_engine/main/results/asap7/qr_engine/eco
 OWN_CHECKS_GRE_TOP   ?= build/gre_top/main/results/asap7/gre_top/base
 # The top's final database is its ECO variant's
-OWN_CHECKS_GRE_TOP_FINAL ?= build/gre_top/main/results/asap7/gre_top/slew
+OWN_CHECKS_GRE_TOP_FINAL ?= build/gre_top/main/results/asap7/gre_top/hold
 OWN_CHECKS_WORK      ?= build/checks
 
 UTILIZATION_ODB          ?= $(OWN_CHECKS_QR_ENGINE_FINAL)/6_final.odb

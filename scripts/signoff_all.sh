@@ -30,9 +30,11 @@ partition_signoff=$!
 step gre_top_place make gre_top-place GRE_TOP_CORES=4
 # The top goes on from its routed database through the ECO stage (repair,
 # routing, the M8/M9 mesh), finish and GDS, then the slew stage (the last
-# slew misses, routed with every other wire held), finish and GDS again
+# slew misses, routed with every other wire held) and the hold stage, each
+# with its own finish and GDS
 step gre_top_layout bash -c "make gre_top-cts GRE_TOP_CORES=6 && make gre_top-route GRE_TOP_CORES=10 \
-  && make gre_top-eco GRE_TOP_CORES=10 && make gre_top-slew GRE_TOP_CORES=10 && make gre_top-power-sources"
+  && make gre_top-eco GRE_TOP_CORES=10 && make gre_top-slew GRE_TOP_CORES=10 \
+  && make gre_top-hold GRE_TOP_CORES=10 && make gre_top-power-sources"
 start=$SECONDS
 if wait $partition_signoff; then
   echo "pass  qr_engine_signoff (waited $((SECONDS - start)) s)"
@@ -45,12 +47,12 @@ step gre_top_signoff signoff run signoff/gre_top.toml -j 13 --record
 # Own checks of the targets that signoff does not measure
 step own_checks make -k own-checks
 step own_checks_fail make -k own-checks-fail
-step top_scan make gre_top-scan-check GRE_TOP_SCAN_ODB=build/gre_top/main/results/asap7/gre_top/slew/6_final.odb
+step top_scan make gre_top-scan-check GRE_TOP_SCAN_ODB=build/gre_top/main/results/asap7/gre_top/hold/6_final.odb
 step scan_shift make scan-shift-qr_engine scan-shift-gre_top scan-shift-qr_engine-fails \
   GATE_QR_ENGINE_ODB=build/qr_engine/main/results/asap7/qr_engine/eco/6_final.odb \
-  GATE_GRE_TOP_ODB=build/gre_top/main/results/asap7/gre_top/slew/6_final.odb
+  GATE_GRE_TOP_ODB=build/gre_top/main/results/asap7/gre_top/hold/6_final.odb
 step reset_sim make reset-sim-qr_engine reset-sim-gre_top reset-sim-qr_engine-fails reset-sim-gre_top-fails
-step flat_timing scripts/flat_timing.sh -r signoff -t build/gre_top/main/results/asap7/gre_top/slew/6_final.v
+step flat_timing scripts/flat_timing.sh -r signoff -t build/gre_top/main/results/asap7/gre_top/hold/6_final.v
 
 echo "${#failed[@]} steps failed${failed[*]:+: ${failed[*]}}"
 [ ${#failed[@]} -eq 0 ]

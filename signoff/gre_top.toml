@@ -3,7 +3,7 @@ design = "designs/gre_top.json"
 patience = 3
 
 [vars]
-run = "build/gre_top/main/results/asap7/gre_top/slew"
+run = "build/gre_top/main/results/asap7/gre_top/hold"
 base = "build/gre_top/main/results/asap7/gre_top/base"
 views = "build/qr_engine/main/results/asap7/qr_engine/eco"
 

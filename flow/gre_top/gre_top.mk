@@ -24,7 +24,7 @@ GRE_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 	DONT_USE_CELLS="$(GRE_TOP_DONT_USE)"
 
 .PHONY: gre_top-synth gre_top-floorplan gre_top-place gre_top-cts gre_top-route gre_top-spread gre_top-grt-check gre_top-droute gre_top-final gre_top-eco gre_top-mesh \
-	gre_top-slew gre_top-early gre_top-floorplan-check gre_top-power-sources gre_top-signoff gre_top-picture \
+	gre_top-slew gre_top-hold gre_top-early gre_top-floorplan-check gre_top-power-sources gre_top-signoff gre_top-picture \
 	gre_top-placed-timing gre_top-scan-check gre_top-clock-record
 
 gre_top-synth:
@@ -137,6 +137,35 @@ gre_top-slew:
 	$(GRE_TOP_ORFS) FLOW_VARIANT=slew do-finish
 	$(GRE_TOP_ORFS) FLOW_VARIANT=slew do-gds
 
+# Hold misses left by the slew stage, in the flow variant hold: the ECO
+# stage's repair (flow/eco/eco.tcl, repair only where something misses) on
+# the slew variant's routed database, its changed nets routed with every
+# other wire held (flow/eco/route_changed.tcl), the held wires checked, then
+# finish and GDS. On run main4 the slew stage left one hold
+# miss at FF (-2.5 ps, cross_data[33] to spine_data[0][161]).
+GRE_TOP_HOLD = $(GRE_TOP_WORK)/results/asap7/gre_top/hold
+gre_top-hold:
+	mkdir -p $(GRE_TOP_HOLD)
+	cp $(GRE_TOP_SLEW)/5_route.odb $(GRE_TOP_HOLD)/5_3_routed.odb
+	cp $(GRE_TOP_SLEW)/5_route.sdc $(GRE_TOP_HOLD)/5_route.sdc
+	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(GRE_TOP_ECO_SETUP_MARGIN) \
+	  ECO_ROUTE_CHANGED=1 ECO_REPAIR_ON_MISS=1
+	rm -f $(GRE_TOP_HOLD)/5_4_eco_released.txt $(GRE_TOP_HOLD)/5_4_eco_release.odb
+	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
+	  || $(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_2 \
+	       ECO_ROUTE_INPUT=5_4_eco_release.odb \
+	  || $(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_3 \
+	       ECO_ROUTE_INPUT=5_4_eco_release.odb
+	touch $(GRE_TOP_HOLD)/5_4_eco_released.txt
+	openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_HOLD)/5_3_routed.odb $(GRE_TOP_HOLD)/5_route.odb \
+	  --released $(GRE_TOP_HOLD)/5_4_eco_released.txt
+	! openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_HOLD)/5_3_routed.odb $(GRE_TOP_HOLD)/5_route.odb \
+	  --released $(GRE_TOP_HOLD)/5_4_eco_released.txt --perturb
+	$(GRE_TOP_ORFS) FLOW_VARIANT=hold do-finish
+	$(GRE_TOP_ORFS) FLOW_VARIANT=hold do-gds
+
 # The routed top with only the new M8/M9 mesh, in the flow variant mesh: the
 # database that the second full sign-off read, while the ECO's routing was
 # not clean
@@ -158,7 +187,7 @@ gre_top-early: gre_top-place
 
 # Feed points for the ir check, from the supply mesh of the final database after the ECO
 gre_top-power-sources:
-	GRE_TOP_ODB=$(GRE_TOP_SLEW)/6_final.odb GRE_TOP_POWER=signoff/gre_top.power.toml \
+	GRE_TOP_ODB=$(GRE_TOP_HOLD)/6_final.odb GRE_TOP_POWER=signoff/gre_top.power.toml \
 	openroad -exit -no_init flow/gre_top/power_sources.tcl
 
 gre_top-signoff:

@@ -5,7 +5,7 @@ HANDOFF_THREADS ?= 3
 
 # Final databases: the partition's ECO variant, and the top's variant of run GRE_TOP_RUN
 QR_ENGINE_HANDOFF ?= $(QR_ENGINE_FINAL)
-GRE_TOP_HANDOFF_VARIANT ?= slew
+GRE_TOP_HANDOFF_VARIANT ?= hold
 GRE_TOP_HANDOFF ?= $(GRE_TOP_WORK)/results/asap7/gre_top/$(GRE_TOP_HANDOFF_VARIANT)
 
 # Flat timing of both levels, in build/flat/HANDOFF_FLAT_RUN; make signoff writes run signoff
