@@ -106,9 +106,12 @@ from its point). The version in the flow:
   705,028 shapes, none altered, 0 changed nets unrouted, PASS.
 
 Full ``signoff run signoff/gre_top.toml -j 14 --record`` on the slew
-variant: electrical passed (0 signal slew misses; the old pending row
-gre_top:electrical, which nothing failed under any more, is now removed)
-and clock slew passed at every corner, but two new misses came with it:
+variant (80 min): **SIGNOFF FAIL gre_top: 26 passed; failed: slack,
+clocks, electrical.** Electrical failed only on the old pending row
+gre_top:electrical, which nothing failed under any more (now removed): 0
+signal slew misses. Clock slew passed at every corner (49.2 ps worst at
+TT), DRC (0), LVS, routing and IR drop (1.01%) passed, but two new misses
+came with the stage:
 
 - hold at FF, -2.5 ps on one of 10,641 endpoints (cross_data[33] to
   spine_data[0][161], both modes);

@@ -98,7 +98,7 @@ gre_top    main4    global route    -6.6      -31.9     +23.8      0         .  
 gre_top    main4    detailed route  .         .         .          0         0        9 passes, 74 min on 12 threads, 18.3 GB
 gre_top    main4    ECO, signoff    +37.8     0         +5.5       .         0        FAIL: 10 slew pins (669 ps), 8 clock sinks
                                                                                            over 60 ps at TT; port skew 46.9 ps
-gre_top    main4    slew, signoff   +37.8     0         -2.5       .         .        electrical and clock slew pass; hold at
+gre_top    main4    slew, signoff   +37.8     0         -2.5       .         0        electrical and clock slew pass; hold at
                                                                                            FF and port skew 47.37 ps miss
 gre_top    main4    hold stage      +37.8     0         >= 0       .         .        5 hold buffers, held routing; --only
                                                                                            slack, clocks: port skew 47.37 ps misses

@@ -31,8 +31,11 @@ slack failed "hold/func/FF: -0.002496 ns (at least 0), cross_data[33]$_DFF_P_/QN
 to spine_data[0][161]$_DFF_P_/D; 1 of 10641 endpoints miss", and the same
 in shift; clocks failed "port_skew/func/SS/clk_core: 0.047371 ns (at most
 0.04705), spine_data[0][380]$_DFF_P_/CLK at 0.5844, mean 0.6318; 1 of 201
-port registers over", clock slew passing. Its verdict line is below in
-runs/gre_top_main4.rst where the run ended in time.
+port registers over", clock slew passing (49.2 ps worst). The run took 80
+min: **SIGNOFF FAIL gre_top (not signed off): 26 passed; failed: slack,
+clocks, electrical; not applicable: frozen, antenna, rebuilt, faults,
+record**, with DRC (0 violations), LVS, routing, IR drop (1.01%) and the
+rest passing; runs/signoff.csv now holds its figures (``--record``).
 
 The hold variant (``-j 3 --only slack,clocks,electrical``): **SIGNOFF
 FAIL (partial)**: slack passed (30 of 30), clocks failed on the same port
