@@ -223,7 +223,7 @@ global route    -6.6       -31.9      +23.8      overflow 0, 6.54% of the resour
 The tree stage's log reads 5,348 hold buffers here and 642 on run clean1
 (RSZ-0032), but that figure counts only the repair's last pass: the
 instances named hold* in the two tree databases number 5,262 here and
-5,184 on run clean1 (counted by odb on 4_cts.odb of both runs). The two
+5,184 on run clean1 (scripts/top_hold_account.py on 4_cts.odb of both runs). The two
 runs differ in how the repair ended, not in its size: run clean1's stopped
 with RSZ-0064 at +0.9 ps on u_ch_rx/port_valid against the 25 ps margin,
 this one's reached +24.8 ps. Walking forward from each hold buffer of run

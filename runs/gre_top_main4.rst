@@ -71,8 +71,8 @@ Clocks failed on clock slew at TT: 83.0 ps against 60 at
 spine_data[0][404]/CLK, 8 of 4,803 pins over. Electrical (open under the
 old pending row) read the 10 signal slew misses above at SS, TT and FF.
 
-A session of OpenSTA on the ECO variant's final netlist and SPEF with the
-TT libraries read the same 83.0 ps at that pin, and named the 8 sinks over
+``scripts/slew_pins.sh .../eco TT 50`` (OpenSTA on the ECO variant's final
+netlist, SPEF and SDC with the TT libraries) read the same 83.0 ps at that pin, and named the 8 sinks over
 60 ps: the six far sinks of clknet_leaf_11_clk_tap_d_out (22 sinks lie
 within 10 um of its driver, 6 from 38 to 87 um away along the spine:
 spine_data[0][404], spine_sat[4] to [7] and spine_floor[6]) and two of
