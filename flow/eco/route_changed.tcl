@@ -19,6 +19,23 @@ load_design $input 5_route.sdc
 
 set block [ord::get_db_block]
 
+# With nothing to route (an ECO that found nothing to repair), the router
+# would stop on an empty guide set (DRT-0626): fill and write the database
+set to_route 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] > 0} {
+    incr to_route
+  }
+}
+if {$to_route == 0} {
+  puts "route_changed: no nets to route"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
 # Held nets as special nets
 set held {}
 set routed 0

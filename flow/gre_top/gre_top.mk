@@ -24,7 +24,7 @@ GRE_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 	DONT_USE_CELLS="$(GRE_TOP_DONT_USE)"
 
 .PHONY: gre_top-synth gre_top-floorplan gre_top-place gre_top-cts gre_top-route gre_top-spread gre_top-grt-check gre_top-droute gre_top-final gre_top-eco gre_top-mesh \
-	gre_top-slew gre_top-hold gre_top-early gre_top-floorplan-check gre_top-power-sources gre_top-signoff gre_top-picture \
+	gre_top-slew gre_top-balance gre_top-hold gre_top-early gre_top-floorplan-check gre_top-power-sources gre_top-signoff gre_top-picture \
 	gre_top-placed-timing gre_top-scan-check gre_top-clock-record
 
 gre_top-synth:
@@ -137,17 +137,46 @@ gre_top-slew:
 	$(GRE_TOP_ORFS) FLOW_VARIANT=slew do-finish
 	$(GRE_TOP_ORFS) FLOW_VARIANT=slew do-gds
 
-# Hold misses left by the slew stage, in the flow variant hold: the ECO
+# The late taps' delay chains set again on extracted parasitics, in the flow
+# variant balance (flow/eco/clock_rebalance.tcl): a chain buffer added or
+# removed where a spine's registers stand far from the mean of all top
+# registers, the changed clock nets routed with every other wire held, the
+# held wires checked, then finish and GDS. On run main4 spine C's registers
+# came 41 ps early at SS, and its scan-out registers missed the port-register
+# bound of 47.05 ps.
+GRE_TOP_BALANCE = $(GRE_TOP_WORK)/results/asap7/gre_top/balance
+gre_top-balance:
+	mkdir -p $(GRE_TOP_BALANCE)
+	cp $(GRE_TOP_SLEW)/5_route.odb $(GRE_TOP_BALANCE)/5_3_routed.odb
+	cp $(GRE_TOP_SLEW)/5_route.sdc $(GRE_TOP_BALANCE)/5_route.sdc
+	$(GRE_TOP_ORFS) FLOW_VARIANT=balance run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(GRE_TOP_ORFS) FLOW_VARIANT=balance run RUN_SCRIPT=flow/eco/clock_rebalance.tcl RUN_LOG_NAME_STEM=5_4_rebalance \
+	  ECO_SDC=$(GRE_TOP_SDC)
+	rm -f $(GRE_TOP_BALANCE)/5_4_eco_released.txt $(GRE_TOP_BALANCE)/5_4_eco_release.odb
+	$(GRE_TOP_ORFS) FLOW_VARIANT=balance run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
+	  || $(GRE_TOP_ORFS) FLOW_VARIANT=balance run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_2 \
+	       ECO_ROUTE_INPUT=5_4_eco_release.odb \
+	  || $(GRE_TOP_ORFS) FLOW_VARIANT=balance run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_3 \
+	       ECO_ROUTE_INPUT=5_4_eco_release.odb
+	touch $(GRE_TOP_BALANCE)/5_4_eco_released.txt
+	openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_BALANCE)/5_3_routed.odb $(GRE_TOP_BALANCE)/5_route.odb \
+	  --released $(GRE_TOP_BALANCE)/5_4_eco_released.txt
+	! openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_BALANCE)/5_3_routed.odb $(GRE_TOP_BALANCE)/5_route.odb \
+	  --released $(GRE_TOP_BALANCE)/5_4_eco_released.txt --perturb
+	$(GRE_TOP_ORFS) FLOW_VARIANT=balance do-finish
+	$(GRE_TOP_ORFS) FLOW_VARIANT=balance do-gds
+
+# Hold misses left by the balance stage, in the flow variant hold: the ECO
 # stage's repair (flow/eco/eco.tcl, repair only where something misses) on
-# the slew variant's routed database, its changed nets routed with every
+# the balance variant's routed database, its changed nets routed with every
 # other wire held (flow/eco/route_changed.tcl), the held wires checked, then
-# finish and GDS. On run main4 the slew stage left one hold
-# miss at FF (-2.5 ps, cross_data[33] to spine_data[0][161]).
+# finish and GDS. On run main4 the slew stage had left one hold miss at FF
+# (-2.5 ps, cross_data[33] to spine_data[0][161]).
 GRE_TOP_HOLD = $(GRE_TOP_WORK)/results/asap7/gre_top/hold
 gre_top-hold:
 	mkdir -p $(GRE_TOP_HOLD)
-	cp $(GRE_TOP_SLEW)/5_route.odb $(GRE_TOP_HOLD)/5_3_routed.odb
-	cp $(GRE_TOP_SLEW)/5_route.sdc $(GRE_TOP_HOLD)/5_route.sdc
+	cp $(GRE_TOP_BALANCE)/5_route.odb $(GRE_TOP_HOLD)/5_3_routed.odb
+	cp $(GRE_TOP_BALANCE)/5_route.sdc $(GRE_TOP_HOLD)/5_route.sdc
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(GRE_TOP_ECO_SETUP_MARGIN) \
