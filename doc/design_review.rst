@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work began by working concrete cases
 through it, and a second reading found R-1 to R-6. The revised top clock
 distribution was reviewed before it was built (DR-15 to DR-18), and a
-reading of the first routed top found C-1 to C-7, and run clean1 C-8. Each row gives the
-failing case, its severity, the fix now in the specification or the reason
+reading of the first routed top found C-1 to C-7, run clean1 C-8 and run
+main4 C-9. Each row gives the failing case, its severity, the fix now in the specification or the reason
 for none, and the test or run that covers it.
 
 .. list-table::
@@ -333,3 +333,20 @@ for none, and the test or run that covers it.
        section "The dense patch") and its detailed routing: 0 violations
        after 9 passes in 74 minutes, against run clean1's 216 after 21
        passes and 5 h 25 min (runs/gre_top_main4.rst). Closed.
+   * - C-9
+     - The late taps' chains are set at the tree from placement estimates.
+       Routed and extracted (run main4), spine C's registers came 41 ps
+       before the mean of all top registers at SS and spine B's 29 ps
+       after it, so that spine C's scan-chain ends, which are port
+       registers through their scan_out ports, stood 47.4 ps from the mean
+       against the 47.05 ps bound.
+     - serious
+     - A balance stage after the slew stage measures each late group
+       again on extracted parasitics at SS and FF and moves it by whole
+       chain buffers where that brings it nearer both the top's mean and
+       its spine's partitions (flow/eco/clock_rebalance.tcl, make
+       gre_top-balance), routed with every other wire held.
+     - Run main4's balance stage (runs/gre_top_main4.rst, section "Balance
+       stage"): one buffer more for spine C, one fewer for spine B, port
+       registers -26.5 to +26.0 ps from the mean at SS (late-derated), and
+       signoff's port skew on the hold variant (runs/signoff.rst).

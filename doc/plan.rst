@@ -315,8 +315,9 @@ measures the figure that counts, the mean cycles per 8-layer group of the
 slowest partition between two counter snapshots.
 
 Measured per partition (the bench's workload run inside the top's sign-off of
-run clean1, ``make signoff`` at commit 771032a; 9,740 cycles between the two
-snapshots):
+run clean1, ``make signoff`` at commit 771032a, and the same figures in the
+top's sign-off of run main4's hold variant at commit 391223a; 9,740 cycles
+between the two snapshots):
 
 =========  ======================  ==================  =========
 Partition  Groups between the      Cycles per 8-layer  Bound

@@ -1,5 +1,5 @@
-Top run main4: routed, ECO stage and slew stage
-================================================
+Top run main4: routed, ECO, slew, balance and hold stages
+==========================================================
 
 Run main4 is the top from synthesis with the placement stage's dense-patch
 fix (flow/gre_top/pre_detail_place.tcl), on the partition views of run
@@ -139,6 +139,93 @@ gre_top:electrical (now removed), and clocks failed on the same port skew,
 47.37 ps against 47.05 at SS: the stage does not touch the clock. The hold
 variant has had no full sign-off.
 
+Balance stage
+-------------
+
+The port skew miss, read from the slew variant's sign-off SPEF (OpenSTA,
+register arrivals midway between early and late, as sign-off takes them):
+the 201 port registers are those on the data ports' paths, and the scan
+chains' first and last registers count, since a chain's last register drives
+its scan_out port. The four earliest are spine C's chain ends
+(spine_data[0][380] to scan_out[10], spine_sat[15], part_first[4],
+spine_sat[8]), 47.4 to 38.9 ps before the mean of all 4,736 top clk_core
+registers (631.75 ps), because spine C's whole late group sat early. By late
+tap, from the mean of all top registers at SS (FF):
+
+===============  =========  ===============  ===============
+Late tap         Registers  Before, ps       After, ps
+===============  =========  ===============  ===============
+clk_tap_centre   1,827      -4.2 (-10.9)     -4.2 (-10.9)
+clk_tap_west     1,721      -3.2 (+0.7)      -3.2 (+0.8)
+clk_tap_a        515        +20.2 (+24.7)    +20.2 (+24.7)
+clk_tap_b        163        +28.7 (+16.9)    +7.9 (+4.3)
+clk_tap_c        152        -41.1 (-11.6)    -19.0 (+1.8)
+clk_tap_d        358        +12.1 (+14.0)    +12.1 (+14.0)
+===============  =========  ===============  ===============
+
+(before: the slew variant's sign-off SPEF; after: the hold variant's own
+final SPEF.) flow/gre_top/clock_balance.tcl had set the chains at the tree
+from placement estimates (its last pass in 4_1_cts.log: spine C 15.9 ps
+before the centre group at SS and 9.6 ps after it at FF). Once routed and
+extracted, spine C stood 36.9 ps before the centre at SS and 0.7 ps at FF:
+21 and 10 ps earlier than estimated. Spine C's chain has 8 buffers
+(spine A's 7, the others 9 to 12) and its tap drives a long net (clk_tap_c
+65.9 ps at SS, early-derated, against 34.5 ps for clk_tap_centre); how the
+change splits between wire and cells was not broken down.
+
+``make gre_top-balance GRE_TOP_RUN=main4 GRE_TOP_CORES=8``
+(flow/eco/clock_rebalance.tcl, then flow/eco/route_changed.tcl and
+scripts/check_eco_wires.py) goes on from the slew variant. It measures each
+late group again on the extracted parasitics (late arrivals at SS, early at
+FF) and moves a group by whole chain buffers (23.7 ps at SS and 12.7 ps at
+FF measured) where that brings the group nearer both the mean of all top
+registers and its spine's two partitions, by at least half a buffer. Its
+lines (5_4_rebalance.log, late-derated and early-derated figures):
+
+- group c: -42.3 ps (SS), -12.3 ps (FF) from the mean, partitions at -47.3
+  and -4.7; move +1, worst distance 42.3 to 28.7 ps;
+- group b: +29.8, +16.4, partitions at -12.1 and +10.5; move -1, 41.9 to
+  18.2 ps;
+- groups a (+20.9, +23.3; partitions +5.5, +31.3), d (+12.4, +13.2;
+  partitions +0.5, +29.0), centre and west: no move, since moving a spine's
+  registers alone would part them from its partitions.
+
+One BUFx12 went in front of clk_tap_c (clk_delay_C_late_rebalance_1) and
+clk_delay_B_late_5310516 came out from in front of clk_tap_b; 3 clock nets
+were routed with every other wire held (the incremental route gave one no
+guides, so the top was routed globally again for it): 0 violations, 123 s
+of detailed routing on 8 threads; check_eco_wires: 37,003 held nets with
+705,954 shapes, none altered, PASS; the perturbed copy fails. The finish
+report read setup +37.8 ps, 0 slew misses, and the FF hold miss of the
+slew variant (cross_data[33] to spine_data[0][161]) at +7.8 ps, since spine
+B's registers now clock 13 ps earlier at FF.
+
+``make gre_top-clock-record GRE_TOP_RUN=main4 CLOCK_RECORD_STAGE=6_final
+FLOW_VARIANT=slew`` and the same for the hold variant (both on the variant's
+own final SPEF, late arrivals at SS and early at FF; the record now counts
+the scan ports' registers, as sign-off does): the top registers spread over
+99.5 ps at SS before and 61.2 ps after (53.4 and 49.8 ps at FF), and the
+201 port registers lie -49.9 to +36.3 ps from the mean at SS before and
+-26.5 to +26.0 ps after (-19.4 to +26.5 and -16.5 to +26.5 ps at FF). The
+partitions' registers (pin arrival plus the view's insertion) did not move:
+u_qr_4 and u_qr_5 -47 ps at SS and -5 ps at FF from the top's mean, u_qr_0
+and u_qr_1 +6 and +31 ps, u_qr_2 and u_qr_3 -12 and +11 ps, u_qr_6 and
+u_qr_7 +1 and +29 ps, so the spine-to-partition skew of spines B and C is
+what the move changed: spine C's registers moved 23 ps (SS) away from its
+partitions, spine B's 22 ps towards them.
+
+Hold stage, again
+-----------------
+
+``make gre_top-hold`` now takes the balance variant. flow/eco/eco.tcl read
+0 slew and 0 capacitance misses, setup +37.8 ps and hold +9.6 ps against
+the 5 ps margin, and repaired nothing. flow/eco/route_changed.tcl stopped on
+an empty guide set (DRT-0626) when there was nothing to route; it now fills
+and writes the database in that case, and the stage's remaining steps were
+run (check_eco_wires: 37,006 held nets, none altered, PASS; the perturbed
+copy fails; finish and GDS). The hold variant is the balance variant with
+fill placed again.
+
 Flat timing
 -----------
 
@@ -148,7 +235,15 @@ eight instances): at SS, setup +21.6 ps on clk_core (0 of 113,195
 endpoints missing), hold +26.6 ps; at FF, hold -2.5 ps on one endpoint, the
 same cross_data[33] to spine_data[0][161] path that the top's own sign-off
 of the slew variant read, so flat timing and the partition views agree on
-it. Flat timing of the hold variant was not run.
+it.
+
+``scripts/flat_timing.sh -r main4bal -t .../hold/6_final.v`` on the hold
+variant (after the balance stage; 14 min at SS and 11 at FF on 3 cores):
+setup +21.6 ps at SS (inside u_qr_2, u_loader's shift_code[1] to u_rate's
+norm_fraction[12]; 0 of 113,195 clk_core endpoints missing), hold +34.1 ps
+at SS and +8.4 ps at FF (res_ready to u_res_tx/res_last), clk_fab +688.1
+ps setup and +24.2 ps hold at FF. Flat timing passes at both corners. Its
+tables are in runs/flat_main4 and doc/rebudget.rst's after columns.
 
 .. image:: gre_top_main4_final.png
    :width: 480

@@ -104,6 +104,12 @@ gre_top    main4    hold stage      +37.8     0         >= 0       .         .  
                                                                                            slack, clocks: port skew 47.37 ps misses
 flat       main4    both levels     +21.6     0         -2.5       .         .        SS setup, FF hold (SS +26.6); top slew
                                                                                            variant, one endpoint misses
+gre_top    main4    balance stage   +37.8     0         +7.8       .         0        spine C +1 and spine B -1 chain buffer;
+                                                                                           3 clock nets routed held, 123 s
+gre_top    main4    hold, signoff   +37.8     0         +5.7       .         0        **PASS**, 29 passed; port skew 28.4 ps,
+                                                                                           IR 1.01% (runs/signoff.rst)
+flat       main4    both levels     +21.6     0         +8.4       .         .        flat run main4bal, top hold variant: SS
+                                                                                           setup, FF hold (SS +34.1); passes
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Runs main54 rebuild both levels from a clean build folder on the partition

@@ -41,6 +41,31 @@ The hold variant (``-j 3 --only slack,clocks,electrical``): **SIGNOFF
 FAIL (partial)**: slack passed (30 of 30), clocks failed on the same port
 skew (0.047372 ns), electrical only on the removed pending row.
 
+gre_top, run main4, after the balance stage
+-------------------------------------------
+
+The hold variant as ``make gre_top-balance`` and ``make gre_top-hold`` left
+it (commit 391223a; ``signoff run signoff/gre_top.toml -j 12 --record -D
+run=.../main4/.../hold -D base=.../main4/.../base --out
+build/signoff/gre_top_main4_bal``, 90 min, DRC on 549 windows the longest
+part): **SIGNOFF PASS gre_top: 29 passed; not applicable: frozen, antenna,
+rebuilt, faults, record.** Its lines:
+
+- slack: setup +37.8 ps at SS (u_qr_5/rate_valid to
+  u_collector/skid_data[5][36]), hold +35.6 ps at SS and +5.7 ps at FF
+  (res_ready to u_res_tx/res_last), in both modes; 30 of 30 items;
+- clocks: port skew of clk_core 25.2 ps at SS ("spine_data[0][380]$_DFF_P_/CLK
+  at 0.6065, mean 0.6318; 0 of 201 port registers over"), 27.7 ps at TT and
+  28.4 ps at FF (u_res_tx/out_record[30]), against 47.05; clock slew 49.2 ps
+  at TT; 16 of 16 items;
+- electrical 13 of 13, DRC 0 violations (3 of 3 items), LVS 7 of 7, IR drop
+  1.01% VDD and 0.90% VSS at the 84 feed points, routing, levels (the
+  partition's report PASS), goals (die area 267,574 um2, bench_group_cycles
+  650 against 900), power 378.1 mW at TT on the workload, mutants 2 of 2,
+  and the function checks.
+
+runs/signoff.csv holds this run's figures (``--record``).
+
 make signoff, run clean1
 ------------------------
 

@@ -49,7 +49,10 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 
 set port_registers {}
-foreach port [get_ports {ch_* res_*}] {
+# Port registers as signoff counts them: those on the data ports' paths, the
+# scan chains' first and last registers included (a chain's last register
+# drives its scan_out port), clk_core's only (the clk_fab chain has ports too)
+foreach port [get_ports {ch_* res_* scan_in* scan_out*}] {
   if {[get_property $port direction] eq "input"} {
     set pins [get_fanout -from $port -endpoints_only -flat]
   } else {
@@ -57,7 +60,7 @@ foreach port [get_ports {ch_* res_*}] {
   }
   foreach pin $pins {
     set clock_pin [get_pins -quiet [file dirname [get_full_name $pin]]/CLK]
-    if {[llength $clock_pin]} {
+    if {[llength $clock_pin] && [get_name [get_property $clock_pin clocks]] eq "clk_core"} {
       lappend port_registers [get_full_name $clock_pin]
     }
   }

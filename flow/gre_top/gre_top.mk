@@ -24,7 +24,7 @@ GRE_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 	DONT_USE_CELLS="$(GRE_TOP_DONT_USE)"
 
 .PHONY: gre_top-synth gre_top-floorplan gre_top-place gre_top-cts gre_top-route gre_top-spread gre_top-grt-check gre_top-droute gre_top-final gre_top-eco gre_top-mesh \
-	gre_top-slew gre_top-balance gre_top-hold gre_top-early gre_top-floorplan-check gre_top-power-sources gre_top-signoff gre_top-picture \
+	gre_top-slew gre_top-balance gre_top-hold gre_top-early gre_top-floorplan-check gre_top-power-sources gre_top-signoff gre_top-picture gre_top-region-picture \
 	gre_top-placed-timing gre_top-scan-check gre_top-clock-record
 
 gre_top-synth:
@@ -75,7 +75,9 @@ gre_top-final:
 # wire held (flow/eco/route_changed.tcl) and checks that the held wires are
 # unchanged; on run main54 it left 61 violations against held wires, so the full
 # router stays the default.
-GRE_TOP_ECO = $(GRE_TOP_WORK)/results/asap7/gre_top/eco
+# GRE_TOP_ECO_VARIANT names the flow variant, so that a trial keeps the last ECO variant
+GRE_TOP_ECO_VARIANT ?= eco
+GRE_TOP_ECO = $(GRE_TOP_WORK)/results/asap7/gre_top/$(GRE_TOP_ECO_VARIANT)
 GRE_TOP_ECO_HOLD_MARGIN ?= 5
 # Hold repair keeps this much setup slack: at 0, the fifth trial's hold buffers on
 # the res_ready paths took u_res_tx's result registers to -72 ps once routed
@@ -88,18 +90,18 @@ gre_top-eco:
 	mkdir -p $(GRE_TOP_ECO)
 	cp $(GRE_TOP_RESULTS)/5_route.odb $(GRE_TOP_ECO)/5_3_routed.odb
 	cp $(GRE_TOP_RESULTS)/5_route.sdc $(GRE_TOP_ECO)/5_route.sdc
-	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco/net_names.tcl RUN_LOG_NAME_STEM=5_3_net_names
-	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/net_names.tcl RUN_LOG_NAME_STEM=5_3_net_names
+	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(GRE_TOP_ECO_SETUP_MARGIN) \
 	  ECO_ROUTE_CHANGED=$(if $(filter held,$(GRE_TOP_ECO_ROUTE)),1,0) ECO_REPAIR_ON_MISS=1 \
 	  ECO_DROUTE_END_ITER=$(GRE_TOP_ECO_DROUTE_ITER)
 ifeq ($(GRE_TOP_ECO_ROUTE),held)
 	rm -f $(GRE_TOP_ECO)/5_4_eco_released.txt $(GRE_TOP_ECO)/5_4_eco_release.odb
-	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
-	  || $(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_2 \
+	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
+	  || $(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_2 \
 	       ECO_ROUTE_INPUT=5_4_eco_release.odb \
-	  || $(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_3 \
+	  || $(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_3 \
 	       ECO_ROUTE_INPUT=5_4_eco_release.odb
 	touch $(GRE_TOP_ECO)/5_4_eco_released.txt
 	openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_ECO)/5_3_routed.odb $(GRE_TOP_ECO)/5_route.odb \
@@ -107,9 +109,9 @@ ifeq ($(GRE_TOP_ECO_ROUTE),held)
 	! openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_ECO)/5_3_routed.odb $(GRE_TOP_ECO)/5_route.odb \
 	  --released $(GRE_TOP_ECO)/5_4_eco_released.txt --perturb
 endif
-	$(GRE_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/gre_top/mesh_eco.tcl RUN_LOG_NAME_STEM=5_5_mesh
-	$(GRE_TOP_ORFS) FLOW_VARIANT=eco do-finish
-	$(GRE_TOP_ORFS) FLOW_VARIANT=eco do-gds
+	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/gre_top/mesh_eco.tcl RUN_LOG_NAME_STEM=5_5_mesh
+	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) do-finish
+	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) do-gds
 
 # Slew misses left by the ECO stage, in the flow variant slew: long two-pin
 # nets split by buffers of their repeater type (flow/eco/slew_split.tcl), only
@@ -231,6 +233,13 @@ gre_top-picture:
 	klayout -zz -r flow/gre_top/picture.py -rd layout=$(GRE_TOP_WORK)/$(GRE_TOP_PICTURE_STAGE).def \
 	  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(QR_ENGINE_VIEWS)/qr_engine.lef" \
 	  -rd routed=$(if $(filter 3_place,$(GRE_TOP_PICTURE_STAGE)),,1) -rd out=$(GRE_TOP_WORK)/$(GRE_TOP_PICTURE_STAGE).png
+
+# Picture of the final top for the README: cells coloured by region, the
+# partitions outlined, no supply mesh (scripts/region_picture.py)
+gre_top-region-picture:
+	python3 scripts/region_picture.py $(GRE_TOP_HOLD)/6_final.def $(GRE_TOP_WORK)/regions.png \
+	  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef $(QR_ENGINE_VIEWS)/qr_engine.lef
 
 # Clock arrivals by tap, spine-to-partition skew, port-register spread and the
 # worst paths' clock paths of one stage's database
