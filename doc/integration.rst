@@ -7,12 +7,11 @@ mesh. The SoC carries two of them, one for each cell. This page says what
 the SoC must provide to each copy and what it may assume. The behaviour at
 the ports and registers is specified in Interface.
 
-Figures come from run main54 of both levels (runs/, and signoff's reports of
-those runs), the partition after its ECO stage and the top before its ECO
-stage, except the clock figures, which come from the top's run trunk1. The
-partition is signed off. The top is not: run trunk1 misses setup by 1.8 ps,
-hold by 4.2 ps and the slew limit on 131 pins before its ECO stage, whose
-routing is not yet clean.
+Figures come from the partition's run main54 after its ECO stage and the
+top's run main4 after its ECO, slew, balance and hold stages (runs/, and
+signoff's reports of those runs); the outline and the supply pins are the
+same in both top runs. Both levels are signed off on these runs (SIGNOFF
+PASS); release 1.0 is not yet made.
 
 Outline
 -------
@@ -113,28 +112,29 @@ section "Top clock distribution").
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - Run trunk1, routed and extracted
+   * - Run main4, hold variant, signed off
      - SS
      - TT
      - FF
    * - clk_core pin to the top's registers, mean arrival
-     - 669 ps
-     - not read
-     - 380 ps
+     - 632 ps
+     - 489 ps
+     - 408 ps
    * - clk_core port registers from the mean, at most
-     - 23.2 ps
-     - not read
-     - 25.6 ps
-   * - clk_fab pin to the top's registers, mean arrival (run main54)
-     - 75 ps
-     - 54 ps
-     - 43 ps
+     - 25.2 ps
+     - 27.7 ps
+     - 28.4 ps
+   * - clk_fab pin to the top's registers, mean arrival
+     - 76 ps
+     - 56 ps
+     - 44 ps
 
-The clk_core figures come from ``make gre_top-clock-record`` on run
-trunk1's routed database with its trunk nets renamed (variant named). That
-run is not signed off, so the SoC's clock plan should treat 669 ps as its
-figure and take the final one from the signed-off run. The clk_fab figures
-are signoff's for run main54, whose clk_fab tree was built the same way.
+The figures are signoff's clocks check on run main4's hold variant
+(runs/signoff.rst), arrivals without derates. The partitions' clock pins
+hang on each spine's early tap, and their registers lie within about 47 ps
+(SS) and 32 ps (FF) of the top registers' mean (``make
+gre_top-clock-record``, runs/gre_top_main4.rst); the SoC sees only the
+clock pins.
 
 Resets
 ------
@@ -242,11 +242,13 @@ scan_en is constant in each mode (low in functional mode, high in shift), so
 no path from it is timed in either. The test controller should switch it
 while the clocks are stopped.
 
-In run main54 every port path met its budget at SS, TT and FF. The tightest
-found at SS were res_ready into the result transmitter (+2.7 ps) and
-ch_valid into the channel port registers (+16.0 ps). The tightest output was
-res_data[26] at +71.1 ps, and the tightest hold at FF was +15.3 ps at
-ahb_haddr[8] (signoff's timing of the routed top).
+In run main4's hold variant every port path met its budget at SS, TT and
+FF (signoff's slack check). The tightest input at SS was res_ready into the
+result transmitter's output register (+44.0 ps, out_record[32]), and the
+tightest output scan_out[3] at +168.8 ps, then res_data[26] at +225.0 ps.
+The tightest hold at FF was res_ready into u_res_tx/res_last at +5.7 ps,
+and at an output ch_ready at +46.3 ps (scripts/port_slack.sh on that
+sign-off's layout and parasitics).
 
 The channel input takes at most one beat every two clk_core cycles on
 average, since a partition stores two elements a cycle. ch_ready may still
@@ -259,7 +261,7 @@ The block has one supply, VDD and VSS, with no power domains. Its supply pins
 are its M9 straps.
 
 ==================  =====================================================================
-Item                Run main54
+Item                Runs main54 and main4 (the same mesh)
 ==================  =====================================================================
 supply pins         VDD and VSS, 95 M9 straps each, 2.0 um wide, 6.25 um apart for
                     each rail, the first VDD strap's west edge at x 9.285 um and each
@@ -268,8 +270,8 @@ strap length        y 2.15 to 442.81 um west of the notch, y 2.15 to 236.6 um be
 feed points         84 per rail on the M9 straps, 50 um apart in each direction
                     (signoff/gre_top.power.toml, written by flow/gre_top/power_sources.tcl),
                     the first VDD point at (10.285, 27.151) um
-power               377.8 mW at TT in the bench's workload run, each partition
-                    45.56 mW, an estimate (see SRAM model)
+power               378.1 mW at TT in the bench's workload run (run main4),
+                    each partition 45.55 mW, an estimate (see SRAM model)
 ==================  =====================================================================
 
 The top's own grid has M1 and M2 rails, M5 straps every 5.4 um, and M6 and M7
@@ -285,17 +287,18 @@ The static drop limit is 3% per rail, from the feed points to every cell.
 Since the drops of the two levels add, the limit is shared between them.
 
 ==================  ===========  ===========================================
-Level               Share        Measured (run main54)
+Level               Share        Measured
 ==================  ===========  ===========================================
-qr_engine           1%           0.70% (4.9 mV), after its ECO stage
-gre_top             2%           1.35% on VDD (9.45 mV), 1.14% on VSS
-total               3%           2.05%
+qr_engine           1%           0.70% (4.9 mV), run main54 after its ECO
+gre_top             2%           1.01% on VDD (7.07 mV), 0.90% on VSS,
+                                 run main4
+total               3%           1.71%
 ==================  ===========  ===========================================
 
 The whole 3% is given to the block's two levels, and none of it is left to
 the SoC. The SoC's upper grid and package must hold every feed point at the
 nominal 0.7 V and count their own drop against the SoC's supply budget,
-outside these 3%. The 0.95% that run main54 leaves unused is the block's
+outside these 3%. The 1.29% that runs main54 and main4 leave unused is the block's
 margin, which a later run may use, and not an allowance for the SoC. Each
 SRAM is taken at 1.2 mW in the drop check, as the specification asks.
 

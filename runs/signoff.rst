@@ -66,6 +66,32 @@ rebuilt, faults, record.** Its lines:
 
 runs/signoff.csv holds this run's figures (``--record``).
 
+The own checks of ``make signoff``'s last steps, run by hand on the same
+databases (run main4's base and hold variants, the partition's ECO
+variant), each PASS: ``make -k own-checks`` (utilization 54.22%, channels
+4.32 um plain and 0 cells in them, SLVT 9.8% and 16.0%, group bus 5 stages
+at all eight partitions, reflector chain 19 stages) and ``own-checks-fail``
+(each check fails on its perturbed input), ``make gre_top-scan-check``
+(17 chains traced, clk_core chains 3,317 to 3,465 flops, 4.5% apart; the
+four perturbed copies fail), scan shift through every chain at both levels
+(55,507 flops on 17 chains at the top, 6,338 on 2 in the partition; the
+perturbed partition netlists fail), and the four-state reset simulations
+with their failing demonstrations. Flat timing: run main4bal
+(runs/gre_top_main4.rst). These were not run as one ``make signoff``.
+
+``make handoff GRE_TOP_RUN=main4 HANDOFF_FLAT_RUN=main4bal
+HANDOFF_THREADS=3`` (13 min, commit 1fd0a8c) built the 32 views of the
+hand-off from those databases and the flat run: both levels' GDS, LEF,
+Liberty at SS, TT and FF (a corner a session), netlist, SPEF and SDC by
+mode, the flat tables and doc/rebudget.rst. Its checks passed: the
+partition's cell in the top's GDS equals the partition's GDS (8 instances,
+164 cells, 697,058 shapes), and each of the four hand-off SDC files reads in
+a fresh OpenSTA session on its hand-off netlist with no message.
+``make handoff-fails`` then showed both checks failing on bad inputs: the
+read test on a copy of gre_top_func.sdc with one port that the netlist
+lacks ("port 'no_such_port' not found", FAIL), and the list with one view
+missing ("FAIL, 1 of 2 views missing or empty").
+
 make signoff, run clean1
 ------------------------
 

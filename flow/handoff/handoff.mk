@@ -199,3 +199,24 @@ handoff: handoff-sources \
 	@flow/handoff/manifest.sh $(HANDOFF_DIR) \
 	  "Hand-off of gre_top (run $(GRE_TOP_RUN), variant $(GRE_TOP_HANDOFF_VARIANT)) and qr_engine ($(QR_ENGINE_HANDOFF)), flat timing run $(HANDOFF_FLAT_RUN)." \
 	  $(HANDOFF_VIEWS)
+
+# Failing demonstrations of the hand-off's own checks, on the built hand-off:
+# the read test must fail on a copy of the top's constraints that names a
+# port the netlist lacks, and the list must fail when a view is missing
+HANDOFF_FAILS = $(HANDOFF_DIR)/fails
+.PHONY: handoff-fails
+handoff-fails:
+	@mkdir -p $(HANDOFF_FAILS)
+	@cp $(HANDOFF_TOP)/gre_top_func.sdc $(HANDOFF_FAILS)/bad_func.sdc
+	@echo 'set_input_delay 100 -clock clk_core [get_ports no_such_port]' >> $(HANDOFF_FAILS)/bad_func.sdc
+	@! FLOW_HOME=$(FLOW_HOME) HANDOFF_LEVEL=gre_top HANDOFF_NETLIST=$(HANDOFF_TOP)/gre_top.v \
+	  HANDOFF_SDC=$(HANDOFF_FAILS)/bad_func.sdc HANDOFF_PARTITION_LIB=$(HANDOFF_PARTITION)/qr_engine_slow.lib \
+	  $(HANDOFF_STA) flow/handoff/read_test.tcl > $(HANDOFF_FAILS)/read_test.log 2>&1 \
+	  || { echo "handoff-fails: the read test passed a bad copy"; exit 1; }
+	@grep "^read_test:" $(HANDOFF_FAILS)/read_test.log
+	@mkdir -p $(HANDOFF_FAILS)/list && cp $(HANDOFF_DIR)/rebudget.rst $(HANDOFF_FAILS)/list/
+	@! flow/handoff/manifest.sh $(HANDOFF_FAILS)/list "A list with one view missing." \
+	  'rebudget.rst=doc/rebudget.rst' 'gre_top/gre_top.gds=not built' > $(HANDOFF_FAILS)/list.log 2>&1 \
+	  || { echo "handoff-fails: the list passed with a view missing"; exit 1; }
+	@cat $(HANDOFF_FAILS)/list.log
+	@echo "handoff-fails: PASS, both checks fail on their bad inputs"
