@@ -246,8 +246,10 @@ for none, and the test or run that covers it.
        read 0 misses at global route and 12 after extraction, all of them
        repeater nets of about 190 um between two spines over two
        partitions, where no repeater can stand; the slew stage gives them
-       BUFx24 drivers and three times the spacing. The case stays open
-       until a signed-off top shows none.
+       BUFx24 drivers and three times the spacing. The signed-off top
+       (run main4's hold variant, runs/signoff.rst) has none: electrical
+       13 of 13, clock slew 49.2 ps at TT. Closed; the global-route
+       estimate still did not predict the 12 extracted misses.
    * - C-2
      - The top's clock was the tree builder's, with registers at about
        633 ps (SS), partition pins at about 430 ps, chains of up to 22
@@ -257,7 +259,9 @@ for none, and the test or run that covers it.
      - serious
      - The designed distribution of DR-15 to DR-18 (Plan, section "Top
        clock distribution").
-     - The clock records and port skew of run trunk1.
+     - The clock records and port skew of run trunk1; signoff's port skew
+       on run main4's signed-off hold variant, 25.2, 27.7 and 28.4 ps at
+       SS, TT and FF against 47.05 (after C-9's balance stage).
    * - C-3
      - The top's ECO stage rerouted 2,942 nets, neighbours included, and
        the router re-routed the whole top: 8,057 violations after its
@@ -276,7 +280,11 @@ for none, and the test or run that covers it.
        minutes to 0 violations, so the minutes asked for are not met by the
        ECO stage. The slew stage after it routes with every other wire held:
        29 nets, 0 violations after two passes, 886 s, and 36,977 held nets
-       unaltered (runs/gre_top_main4.rst). Open for the ECO stage itself.
+       unaltered (runs/gre_top_main4.rst). A trial of the ECO stage with
+       held routing on run main4 (185 nets) left 100, 208 and 501
+       violations after its three passes (102 minutes on 3 threads), in
+       the collector's dense part of the cross channel. Open for the ECO
+       stage itself.
    * - C-4
      - res_ready reached the result registers through an input buffer and
        six levels of load logic, -40.1 ps at the 500 ps budget.

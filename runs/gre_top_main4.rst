@@ -226,6 +226,33 @@ run (check_eco_wires: 37,006 held nets, none altered, PASS; the perturbed
 copy fails; finish and GDS). The hold variant is the balance variant with
 fill placed again.
 
+ECO stage with held routing (trial)
+-----------------------------------
+
+``make gre_top-eco GRE_TOP_RUN=main4 GRE_TOP_CORES=3
+GRE_TOP_ECO_VARIANT=ecoheld GRE_TOP_ECO_ROUTE=held``: the same ECO on the
+same routed database (12 slew misses, setup -16.6 ps, hold +0.6 ps; 85
+cells added or changed), whose changed cells' nets alone were routed with
+every other wire held (flow/eco/route_changed.tcl, up to three passes, each
+releasing the nets of what is left). 185 nets against 3,715 in the full
+router's run, but the passes did not converge:
+
+=====  ============  ==========  ===================
+Pass   Nets routed   Minutes     Violations after
+=====  ============  ==========  ===================
+1      185           54          100 (1,198 after its first iteration)
+2      59            20          208
+3      129           28          501
+=====  ============  ==========  ===================
+
+(3 threads, beside the sign-off run.) The last pass's markers are shorts,
+end-of-line keep-outs and spacing on M2 and M3, and nearly all of them name
+u_collector's nets: the resized cells sit in the collector's dense part of
+the cross channel, where a changed net's pins need tracks that held
+neighbours keep. The make target stopped there, as it should. The full
+router's run (71 minutes on 12 threads, 0 violations) stays the stage's
+default; the minutes asked of the ECO stage are not met.
+
 Flat timing
 -----------
 
@@ -254,12 +281,12 @@ GRE_TOP_PICTURE_STAGE=6_final).*
 Next
 ----
 
-- Port skew: the spread of run main4's port registers sits 0.16 ps inside
-  its bound before any leaf change, so the last clock changes need the
-  spread in their own check. A fix at the cause moves the earliest port
-  registers (spine_data[0][380] at 584.4 ps against the mean's 631.8) later
-  in the designed distribution, rather than twins at the leaves.
+- ``make signoff`` from a clean checkout with this chain (ECO, slew,
+  balance and hold stages); its stage times add up to about 9 hours here.
+  The finish report and GDS of the ECO, slew and balance variants are not
+  read by the next stage (each starts from the previous 5_route.odb), so
+  the chain could leave them out (about 12 minutes each).
 - The ECO stage's slew repair should split nets as the slew stage does
   rather than let repair_design put a weak buffer beside a strong driver.
-- A full sign-off and flat timing on the database that carries all three
-  stages.
+- The balance stage could run before the slew stage's clock twins, or the
+  twins could be chosen with the port-register spread in view.

@@ -106,6 +106,8 @@ flat       main4    both levels     +21.6     0         -2.5       .         .  
                                                                                            variant, one endpoint misses
 gre_top    main4    balance stage   +37.8     0         +7.8       .         0        spine C +1 and spine B -1 chain buffer;
                                                                                            3 clock nets routed held, 123 s
+gre_top    ecoheld  ECO routed      .         .         .          .         501      main4's ECO routed held: 100, 208, 501
+                                                                                           after three passes, 102 min; not kept
 gre_top    main4    hold, signoff   +37.8     0         +5.7       .         0        **PASS**, 29 passed; port skew 28.4 ps,
                                                                                            IR 1.01% (runs/signoff.rst)
 flat       main4    both levels     +21.6     0         +8.4       .         .        flat run main4bal, top hold variant: SS
