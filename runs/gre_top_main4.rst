@@ -284,8 +284,9 @@ Next
 - ``make signoff`` from a clean checkout with this chain (ECO, slew,
   balance and hold stages); its stage times add up to about 9 hours here.
   The finish report and GDS of the ECO, slew and balance variants are not
-  read by the next stage (each starts from the previous 5_route.odb), so
-  the chain could leave them out (about 12 minutes each).
+  read by the next stage (each starts from the previous 5_route.odb);
+  ``make signoff`` now leaves them out (GRE_TOP_STAGE_FINISH=0), which has
+  not yet been run.
 - The ECO stage's slew repair should split nets as the slew stage does
   rather than let repair_design put a weak buffer beside a strong driver.
 - The balance stage could run before the slew stage's clock twins, or the

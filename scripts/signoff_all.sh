@@ -29,13 +29,14 @@ signoff run signoff/qr_engine.toml -j 4 --record >"$WORK/qr_engine_signoff.log" 
 partition_signoff=$!
 step gre_top_place make gre_top-place GRE_TOP_CORES=4
 # The top goes on from its routed database through the ECO stage (repair,
-# routing, the M8/M9 mesh), finish and GDS, then the slew stage (the last
+# routing, the M8/M9 mesh), then the slew stage (the last
 # slew misses, routed with every other wire held), the balance stage (the
-# late taps' chains set again on extracted parasitics) and the hold stage,
-# each with its own finish and GDS
+# late taps' chains set again on extracted parasitics) and the hold stage;
+# only the hold stage's database is finished and streamed, since each stage
+# starts from the previous one's routed database
 step gre_top_layout bash -c "make gre_top-cts GRE_TOP_CORES=6 && make gre_top-route GRE_TOP_CORES=10 \
-  && make gre_top-eco GRE_TOP_CORES=10 && make gre_top-slew GRE_TOP_CORES=10 \
-  && make gre_top-balance GRE_TOP_CORES=10 && make gre_top-hold GRE_TOP_CORES=10 && make gre_top-power-sources"
+  && make gre_top-eco GRE_TOP_CORES=10 GRE_TOP_STAGE_FINISH=0 && make gre_top-slew GRE_TOP_CORES=10 GRE_TOP_STAGE_FINISH=0 \
+  && make gre_top-balance GRE_TOP_CORES=10 GRE_TOP_STAGE_FINISH=0 && make gre_top-hold GRE_TOP_CORES=10 && make gre_top-power-sources"
 start=$SECONDS
 if wait $partition_signoff; then
   echo "pass  qr_engine_signoff (waited $((SECONDS - start)) s)"

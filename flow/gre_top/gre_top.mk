@@ -75,6 +75,11 @@ gre_top-final:
 # wire held (flow/eco/route_changed.tcl) and checks that the held wires are
 # unchanged; on run main54 it left 61 violations against held wires, so the full
 # router stays the default.
+# The ECO, slew and balance stages each start from the previous stage's
+# 5_route.odb, so their own finish report and GDS (about 12 minutes each) are
+# read by nothing that follows; GRE_TOP_STAGE_FINISH=0 leaves them out (make
+# signoff does), and the hold stage always finishes.
+GRE_TOP_STAGE_FINISH ?= 1
 # GRE_TOP_ECO_VARIANT names the flow variant, so that a trial keeps the last ECO variant
 GRE_TOP_ECO_VARIANT ?= eco
 GRE_TOP_ECO = $(GRE_TOP_WORK)/results/asap7/gre_top/$(GRE_TOP_ECO_VARIANT)
@@ -110,8 +115,8 @@ ifeq ($(GRE_TOP_ECO_ROUTE),held)
 	  --released $(GRE_TOP_ECO)/5_4_eco_released.txt --perturb
 endif
 	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/gre_top/mesh_eco.tcl RUN_LOG_NAME_STEM=5_5_mesh
-	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) do-finish
-	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) do-gds
+	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) do-finish,@echo "gre_top-eco: finish and GDS left out")
+	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) do-gds)
 
 # Slew misses left by the ECO stage, in the flow variant slew: long two-pin
 # nets split by buffers of their repeater type (flow/eco/slew_split.tcl), only
@@ -136,8 +141,8 @@ gre_top-slew:
 	  --released $(GRE_TOP_SLEW)/5_4_eco_released.txt
 	! openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_SLEW)/5_3_routed.odb $(GRE_TOP_SLEW)/5_route.odb \
 	  --released $(GRE_TOP_SLEW)/5_4_eco_released.txt --perturb
-	$(GRE_TOP_ORFS) FLOW_VARIANT=slew do-finish
-	$(GRE_TOP_ORFS) FLOW_VARIANT=slew do-gds
+	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=slew do-finish,@echo "gre_top-slew: finish and GDS left out")
+	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=slew do-gds)
 
 # The late taps' delay chains set again on extracted parasitics, in the flow
 # variant balance (flow/eco/clock_rebalance.tcl): a chain buffer added or
@@ -165,8 +170,8 @@ gre_top-balance:
 	  --released $(GRE_TOP_BALANCE)/5_4_eco_released.txt
 	! openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_BALANCE)/5_3_routed.odb $(GRE_TOP_BALANCE)/5_route.odb \
 	  --released $(GRE_TOP_BALANCE)/5_4_eco_released.txt --perturb
-	$(GRE_TOP_ORFS) FLOW_VARIANT=balance do-finish
-	$(GRE_TOP_ORFS) FLOW_VARIANT=balance do-gds
+	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=balance do-finish,@echo "gre_top-balance: finish and GDS left out")
+	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=balance do-gds)
 
 # Hold misses left by the balance stage, in the flow variant hold: the ECO
 # stage's repair (flow/eco/eco.tcl, repair only where something misses) on
