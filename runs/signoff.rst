@@ -92,6 +92,23 @@ read test on a copy of gre_top_func.sdc with one port that the netlist
 lacks ("port 'no_such_port' not found", FAIL), and the list with one view
 missing ("FAIL, 1 of 2 views missing or empty").
 
+Release trials
+--------------
+
+``signoff run --release`` on the same databases, as a trial before the
+release (the release itself needs the clean-checkout ``make signoff`` at
+the release commit). The partition (``signoff/qr_engine.toml --release -j
+4``, commit 92d54d2, 63 min, beside the top's trial on 11 cores): **SIGNOFF
+FAIL qr_engine: 28 passed; failed: mutants**: "control: 65 % (at least 70),
+13 of 20 caught", since mutant 102's proof stopped at its 17 s CPU limit
+under that load, and a release admits no pending row. Every other check and
+figure was as in the partition's sign-off (setup +16.1 ps, hold +14.4 ps,
+record 17 of 17).
+The top's trial (``signoff/gre_top.toml --release -j 11`` on run main4's
+hold variant) passed every check that had ended when this record was
+written, LVS and IR drop included, with DRC still running on its 549
+windows; its verdict is not recorded here.
+
 make signoff, run clean1
 ------------------------
 
