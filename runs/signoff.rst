@@ -105,9 +105,9 @@ under that load, and a release admits no pending row. Every other check and
 figure was as in the partition's sign-off (setup +16.1 ps, hold +14.4 ps,
 record 17 of 17).
 The top's trial (``signoff/gre_top.toml --release -j 11`` on run main4's
-hold variant) passed every check that had ended when this record was
-written, LVS and IR drop included, with DRC still running on its 549
-windows; its verdict is not recorded here.
+hold variant, commit 92d54d2, 113 min): **SIGNOFF PASS gre_top: 30 passed;
+not applicable: frozen, antenna, rebuilt, faults**, record 18 of 18, with
+the same figures as its sign-off above.
 
 make signoff, run clean1
 ------------------------
