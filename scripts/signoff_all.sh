@@ -25,16 +25,21 @@ step() {
 # The top reads only the ECO variant's views; the base variant stops at its
 # routed database.
 step qr_engine_layout make route-qr_engine eco-qr_engine views-eco-qr_engine QR_ENGINE_CORES=12
-signoff run signoff/qr_engine.toml -j 4 --record >"$WORK/qr_engine_signoff.log" 2>&1 &
+# Each side is pinned to cores of its own, so that the sign-off's proofs, which
+# run under a CPU-time limit, do not share cores with the router
+ncpu=$(nproc)
+part_cpus=$((ncpu - 4))-$((ncpu - 1))
+top_cpus=0-$((ncpu - 5))
+taskset -c "$part_cpus" signoff run signoff/qr_engine.toml -j 4 --record >"$WORK/qr_engine_signoff.log" 2>&1 &
 partition_signoff=$!
-step gre_top_place make gre_top-place GRE_TOP_CORES=4
+step gre_top_place taskset -c "$top_cpus" make gre_top-place GRE_TOP_CORES=4
 # The top goes on from its routed database through the ECO stage (repair,
 # routing, the M8/M9 mesh), then the slew stage (the last
 # slew misses, routed with every other wire held), the balance stage (the
 # late taps' chains set again on extracted parasitics) and the hold stage;
 # only the hold stage's database is finished and streamed, since each stage
 # starts from the previous one's routed database
-step gre_top_layout bash -c "make gre_top-cts GRE_TOP_CORES=6 && make gre_top-route GRE_TOP_CORES=10 \
+step gre_top_layout taskset -c "$top_cpus" bash -c "make gre_top-cts GRE_TOP_CORES=6 && make gre_top-route GRE_TOP_CORES=10 \
   && make gre_top-eco GRE_TOP_CORES=10 GRE_TOP_STAGE_FINISH=0 && make gre_top-slew GRE_TOP_CORES=10 GRE_TOP_STAGE_FINISH=0 \
   && make gre_top-balance GRE_TOP_CORES=10 GRE_TOP_STAGE_FINISH=0 && make gre_top-hold GRE_TOP_CORES=10 && make gre_top-power-sources"
 start=$SECONDS
