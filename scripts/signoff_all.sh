@@ -1,6 +1,10 @@
 #!/usr/bin/env bash
 # Every level from a clean checkout to GDS, then sign-off and the project's own
 # checks. Each step runs whatever failed before it; the summary lists the failures.
+#
+# The chain takes longer than a working session on a 15-core machine. When it
+# is stopped, SIGNOFF_FROM=STEP runs it again from that step in the same build
+# folder, keeping what the earlier steps built (listed as kept).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,9 +12,28 @@ WORK=build/signoff_all
 mkdir -p "$WORK"
 failed=()
 
+steps=(qr_engine_layout qr_engine_signoff gre_top_place gre_top_cts gre_top_route gre_top_eco
+  gre_top_slew gre_top_balance gre_top_hold gre_top_power_sources gre_top_signoff
+  own_checks own_checks_fail top_scan scan_shift reset_sim flat_timing)
+from=${SIGNOFF_FROM:-qr_engine_layout}
+if [[ " ${steps[*]} " != *" $from "* ]]; then
+  echo "SIGNOFF_FROM=$from is not a step: ${steps[*]}"
+  exit 2
+fi
+started=0
+
+wanted() {
+  [ "$1" = "$from" ] && started=1
+  if [ $started -eq 0 ]; then
+    echo "kept  $1"
+    return 1
+  fi
+}
+
 step() {
   local name=$1
   shift
+  wanted "$name" || return 0
   local start=$SECONDS
   if "$@" >"$WORK/$name.log" 2>&1; then
     echo "pass  $name ($((SECONDS - start)) s)"
@@ -20,34 +43,57 @@ step() {
   fi
 }
 
-# Partition to GDS and its views. Its sign-off runs on 4 threads beside the
-# top's build, which takes the rest of the machine.
-# The top reads only the ECO variant's views; the base variant stops at its
-# routed database.
-step qr_engine_layout make route-qr_engine eco-qr_engine views-eco-qr_engine QR_ENGINE_CORES=12
+# A top stage starts from the previous stage's routed database, so the top's
+# stages stop at the first that fails
+top_step() {
+  local name=$1
+  if [[ " ${failed[*]} " == *" gre_top_"* ]]; then
+    wanted "$name" && echo "skip  $name (an earlier top stage failed)" && failed+=("$name")
+    return 0
+  fi
+  step "$@"
+}
+
 # Each side is pinned to cores of its own, so that the sign-off's proofs, which
 # run under a CPU-time limit, do not share cores with the router
 ncpu=$(nproc)
 part_cpus=$((ncpu - 4))-$((ncpu - 1))
 top_cpus=0-$((ncpu - 5))
-taskset -c "$part_cpus" signoff run signoff/qr_engine.toml -j 4 --record >"$WORK/qr_engine_signoff.log" 2>&1 &
-partition_signoff=$!
-step gre_top_place taskset -c "$top_cpus" make gre_top-place GRE_TOP_CORES=4
+
+# Partition to GDS and its views. Its sign-off runs on 4 threads beside the
+# top's build, which takes the rest of the machine.
+# The top reads only the ECO variant's views; the base variant stops at its
+# routed database.
+step qr_engine_layout make route-qr_engine eco-qr_engine views-eco-qr_engine QR_ENGINE_CORES=12
+partition_signoff=
+if wanted qr_engine_signoff; then
+  taskset -c "$part_cpus" signoff run signoff/qr_engine.toml -j 4 --record >"$WORK/qr_engine_signoff.log" 2>&1 &
+  partition_signoff=$!
+fi
+top_step gre_top_place taskset -c "$top_cpus" make gre_top-place GRE_TOP_CORES=4
+
 # The top goes on from its routed database through the ECO stage (repair,
-# routing, the M8/M9 mesh), then the slew stage (the last
-# slew misses, routed with every other wire held), the balance stage (the
-# late taps' chains set again on extracted parasitics) and the hold stage;
-# only the hold stage's database is finished and streamed, since each stage
-# starts from the previous one's routed database
-step gre_top_layout taskset -c "$top_cpus" bash -c "make gre_top-cts GRE_TOP_CORES=6 && make gre_top-route GRE_TOP_CORES=10 \
-  && make gre_top-eco GRE_TOP_CORES=10 GRE_TOP_STAGE_FINISH=0 && make gre_top-slew GRE_TOP_CORES=10 GRE_TOP_STAGE_FINISH=0 \
-  && make gre_top-balance GRE_TOP_CORES=10 GRE_TOP_STAGE_FINISH=0 && make gre_top-hold GRE_TOP_CORES=10 && make gre_top-power-sources"
-start=$SECONDS
-if wait $partition_signoff; then
-  echo "pass  qr_engine_signoff (waited $((SECONDS - start)) s)"
-else
-  echo "FAIL  qr_engine_signoff, see $WORK/qr_engine_signoff.log"
-  failed+=(qr_engine_signoff)
+# routing, the M8/M9 mesh), then the slew stage (the last slew misses, routed
+# with every other wire held), the balance stage (the late taps' chains set
+# again on extracted parasitics) and the hold stage; only the hold stage's
+# database is finished and streamed, since each stage starts from the previous
+# one's routed database
+top_step gre_top_cts taskset -c "$top_cpus" make gre_top-cts GRE_TOP_CORES=6
+top_step gre_top_route taskset -c "$top_cpus" make gre_top-route GRE_TOP_CORES=10
+top_step gre_top_eco taskset -c "$top_cpus" make gre_top-eco GRE_TOP_CORES=10 GRE_TOP_STAGE_FINISH=0
+top_step gre_top_slew taskset -c "$top_cpus" make gre_top-slew GRE_TOP_CORES=10 GRE_TOP_STAGE_FINISH=0
+top_step gre_top_balance taskset -c "$top_cpus" make gre_top-balance GRE_TOP_CORES=10 GRE_TOP_STAGE_FINISH=0
+top_step gre_top_hold taskset -c "$top_cpus" make gre_top-hold GRE_TOP_CORES=10
+top_step gre_top_power_sources make gre_top-power-sources
+
+if [ -n "$partition_signoff" ]; then
+  start=$SECONDS
+  if wait $partition_signoff; then
+    echo "pass  qr_engine_signoff (waited $((SECONDS - start)) s)"
+  else
+    echo "FAIL  qr_engine_signoff, see $WORK/qr_engine_signoff.log"
+    failed+=(qr_engine_signoff)
+  fi
 fi
 step gre_top_signoff signoff run signoff/gre_top.toml -j 13 --record
 
