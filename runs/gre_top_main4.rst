@@ -253,6 +253,34 @@ neighbours keep. The make target stopped there, as it should. The full
 router's run (71 minutes on 12 threads, 0 violations) stays the stage's
 default; the minutes asked of the ECO stage are not met.
 
+ECO stage with held routing and released neighbours (second trial)
+-------------------------------------------------------------------
+
+The first trial's markers sat where changed pins needed tracks that held
+neighbours kept, so the second (commit 70db59a, variant ecoheld2, 3 threads
+on cores of their own) also released the nets of every cell within a
+micrometre of a changed cell, as the full router's run does: 3,718 nets
+routed, 33,174 held. The first pass did not converge either:
+
+=========  ==============================  ================================
+Iteration  Held, neighbours released       Full router (the stage's run)
+=========  ==============================  ================================
+0          7,716                           9,290
+1          3,581                           1,387
+2          2,986                           990
+3          1,659                           232
+4          1,327                           89 (0 after iteration 7)
+=========  ==============================  ================================
+
+It took 7,740 s on 3 threads (about 6 CPU-hours against the full run's 11.4)
+and was stopped when its second pass started. 2,441 of the markers' net
+names are u_collector's, in the same dense part of the cross channel
+(shorts and end-of-line keep-outs on M2 and M3): with more nets released
+there, each still boxed in by held wires a micrometre further out, the
+router had more to place in the same few tracks. The change was taken out
+again; the full router stays the ECO stage's default, and its time is the
+open item.
+
 Flat timing
 -----------
 

@@ -130,18 +130,13 @@ foreach inst $changed {
 # and flow/eco/route_changed.tcl routes them in a session of its own while
 # every other wire is held
 set changed_only [expr {[info exists ::env(ECO_ROUTE_CHANGED)] && $::env(ECO_ROUTE_CHANGED)}]
-set release_neighbours [expr {!$changed_only
-  || ([info exists ::env(ECO_RELEASE_NEIGHBOURS)] && $::env(ECO_RELEASE_NEIGHBOURS))}]
 
-if {$release_neighbours} {
+if {!$changed_only} {
   # A new or resized cell can take the access points of its neighbours' pins,
-  # and the router then stops (DRT-1231), or with every other wire held, leaves
-  # shorts where the changed pins need the neighbours' tracks: the nets of
-  # cells within a micrometre of a changed cell are routed again too, clock
-  # nets aside
+  # and the router then stops (DRT-1231): the nets of cells within a micrometre
+  # of a changed cell are routed again too, clock nets aside
   set margin [$block getDbUnitsPerMicron]
   set near 0
-  set neighbours {}
   foreach inst $changed {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $margin}]
@@ -161,19 +156,12 @@ if {$release_neighbours} {
         if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
             && ![dict exists $nets [$net getName]]} {
           dict set nets [$net getName] $net
-          lappend neighbours [$net getName]
           incr near
         }
       }
     }
   }
   puts "eco: $near nets of neighbouring cells"
-  # The check of the held wires counts these as released
-  if {$changed_only} {
-    set file [open $::env(RESULTS_DIR)/5_4_eco_neighbours.txt w]
-    puts $file [join $neighbours "\n"]
-    close $file
-  }
 }
 dict for {name net} $nets {
   set wire [$net getWire]

@@ -99,7 +99,7 @@ gre_top-eco:
 	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(GRE_TOP_ECO_SETUP_MARGIN) \
-	  ECO_ROUTE_CHANGED=$(if $(filter held,$(GRE_TOP_ECO_ROUTE)),1,0) ECO_RELEASE_NEIGHBOURS=1 ECO_REPAIR_ON_MISS=1 \
+	  ECO_ROUTE_CHANGED=$(if $(filter held,$(GRE_TOP_ECO_ROUTE)),1,0) ECO_REPAIR_ON_MISS=1 \
 	  ECO_DROUTE_END_ITER=$(GRE_TOP_ECO_DROUTE_ITER)
 ifeq ($(GRE_TOP_ECO_ROUTE),held)
 	rm -f $(GRE_TOP_ECO)/5_4_eco_released.txt $(GRE_TOP_ECO)/5_4_eco_release.odb
@@ -109,7 +109,6 @@ ifeq ($(GRE_TOP_ECO_ROUTE),held)
 	  || $(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_3 \
 	       ECO_ROUTE_INPUT=5_4_eco_release.odb
 	touch $(GRE_TOP_ECO)/5_4_eco_released.txt
-	cat $(GRE_TOP_ECO)/5_4_eco_neighbours.txt >> $(GRE_TOP_ECO)/5_4_eco_released.txt
 	openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_ECO)/5_3_routed.odb $(GRE_TOP_ECO)/5_route.odb \
 	  --released $(GRE_TOP_ECO)/5_4_eco_released.txt
 	! openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_ECO)/5_3_routed.odb $(GRE_TOP_ECO)/5_route.odb \
