@@ -283,8 +283,13 @@ for none, and the test or run that covers it.
        unaltered (runs/gre_top_main4.rst). A trial of the ECO stage with
        held routing on run main4 (185 nets) left 100, 208 and 501
        violations after its three passes (102 minutes on 3 threads), in
-       the collector's dense part of the cross channel. Open for the ECO
-       stage itself.
+       the collector's dense part of the cross channel. A second trial
+       that also released the nets of every cell within a micrometre of a
+       changed cell (3,718 nets routed, 33,174 held) left 1,327 after its
+       first pass, against the full router's 89 at the same iteration,
+       2,441 of them on u_collector's nets in the same patch
+       (runs/gre_top_main4.rst, variant ecoheld2). Open for the ECO stage
+       itself.
    * - C-4
      - res_ready reached the result registers through an input buffer and
        six levels of load logic, -40.1 ps at the 500 ps budget.
