@@ -115,3 +115,8 @@ views-eco-qr_engine:
 .PHONY: signoff
 signoff:
 	scripts/signoff_all.sh
+
+# The same chain with the release bars at both levels, then the hand-off
+.PHONY: release
+release:
+	SIGNOFF_RELEASE=1 scripts/signoff_all.sh

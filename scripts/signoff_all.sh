@@ -5,6 +5,10 @@
 # The chain takes longer than a working session on a 15-core machine. When it
 # is stopped, SIGNOFF_FROM=STEP runs it again from that step in the same build
 # folder, keeping what the earlier steps built (listed as kept).
+#
+# SIGNOFF_RELEASE=1 (make release) runs both sign-offs with the release bars
+# instead of --record, so that their record check compares each figure with
+# runs/signoff.csv, and builds the hand-off views last.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,10 +18,14 @@ failed=()
 
 steps=(qr_engine_layout qr_engine_signoff gre_top_place gre_top_cts gre_top_route gre_top_eco
   gre_top_slew gre_top_balance gre_top_hold gre_top_power_sources gre_top_signoff
-  own_checks own_checks_fail top_scan scan_shift reset_sim flat_timing)
+  own_checks own_checks_fail top_scan scan_shift reset_sim flat_timing handoff)
 from=${SIGNOFF_FROM:-qr_engine_layout}
 if [[ " ${steps[*]} " != *" $from "* ]]; then
   echo "SIGNOFF_FROM=$from is not a step: ${steps[*]}"
+  exit 2
+fi
+if [ "$from" = handoff ] && [ "${SIGNOFF_RELEASE:-0}" != 1 ]; then
+  echo "SIGNOFF_FROM=handoff is a step of make release (SIGNOFF_RELEASE=1) only"
   exit 2
 fi
 started=0
@@ -56,6 +64,13 @@ top_step() {
 
 # Each side is pinned to cores of its own, so that the sign-off's proofs, which
 # run under a CPU-time limit, do not share cores with the router
+release=${SIGNOFF_RELEASE:-0}
+if [ "$release" = 1 ]; then
+  bars=--release
+else
+  bars=--record
+fi
+
 ncpu=$(nproc)
 part_cpus=$((ncpu - 4))-$((ncpu - 1))
 top_cpus=0-$((ncpu - 5))
@@ -67,7 +82,7 @@ top_cpus=0-$((ncpu - 5))
 step qr_engine_layout make route-qr_engine eco-qr_engine views-eco-qr_engine QR_ENGINE_CORES=12
 partition_signoff=
 if wanted qr_engine_signoff; then
-  taskset -c "$part_cpus" signoff run signoff/qr_engine.toml -j 4 --record >"$WORK/qr_engine_signoff.log" 2>&1 &
+  taskset -c "$part_cpus" signoff run signoff/qr_engine.toml -j 4 $bars >"$WORK/qr_engine_signoff.log" 2>&1 &
   partition_signoff=$!
 fi
 top_step gre_top_place taskset -c "$top_cpus" make gre_top-place GRE_TOP_CORES=4
@@ -95,7 +110,7 @@ if [ -n "$partition_signoff" ]; then
     failed+=(qr_engine_signoff)
   fi
 fi
-step gre_top_signoff signoff run signoff/gre_top.toml -j 13 --record
+step gre_top_signoff signoff run signoff/gre_top.toml -j 13 $bars
 
 # Own checks of the targets that signoff does not measure
 step own_checks make -k own-checks
@@ -106,6 +121,11 @@ step scan_shift make scan-shift-qr_engine scan-shift-gre_top scan-shift-qr_engin
   GATE_GRE_TOP_ODB=build/gre_top/main/results/asap7/gre_top/hold/6_final.odb
 step reset_sim make reset-sim-qr_engine reset-sim-gre_top reset-sim-qr_engine-fails reset-sim-gre_top-fails
 step flat_timing scripts/flat_timing.sh -r signoff -t build/gre_top/main/results/asap7/gre_top/hold/6_final.v
+
+# The hand-off reads the flat run above (build/flat/signoff)
+if [ "$release" = 1 ]; then
+  step handoff make handoff HANDOFF_THREADS=4
+fi
 
 echo "${#failed[@]} steps failed${failed[*]:+: ${failed[*]}}"
 [ ${#failed[@]} -eq 0 ]
