@@ -315,8 +315,13 @@ for none, and the test or run that covers it.
        same trace in every run and only its time varying.
      - Four partition mutants runs in runs/signoff.rst, all 14 of 20, and
        two more in signoff 1.6d (a ``--only mutants`` run and run clean1's
-       full sign-off), both passing with mutant 102 proved; the row stays,
-       since the proof's CPU limit is unchanged.
+       full sign-off), both passing with mutant 102 proved. With the
+       partition's sign-off on cores of its own (make signoff since commit
+       2ba0b00), run clean12's sign-off and its ``--release`` trial both
+       passed, the proof ending in 8 to 11 s of its 17 (runs/clean12.rst);
+       a ``--release`` trial beside the top's sign-off on shared cores had
+       failed on it (runs/signoff.rst). The row stays, since the proof's
+       CPU limit is unchanged.
    * - C-7
      - 3,647 hold cells after the partition's tree (5% of its cells) and
        up to 22-deep delay chains at the top are area and power without a

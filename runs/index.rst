@@ -112,6 +112,11 @@ gre_top    main4    hold, signoff   +37.8     0         +5.7       .         0  
                                                                                            IR 1.01% (runs/signoff.rst)
 flat       main4    both levels     +21.6     0         +8.4       .         .        flat run main4bal, top hold variant: SS
                                                                                            setup, FF hold (SS +34.1); passes
+qr_engine  clean12  GDS, signoff    +16.1     0         +14.4      .         0        **PASS** in make signoff from a clean
+                                                                                           checkout, 5,736 s to its views; its
+                                                                                           --release trial PASS (runs/clean12.rst)
+gre_top    clean12  hold stage      +37.8     0         +9.6       0         0        make signoff's top stages, every count
+                                                                                           as in run main4 (runs/clean12.rst)
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Runs main54 rebuild both levels from a clean build folder on the partition
@@ -137,6 +142,7 @@ as main.
 
 Records:
 
+* `Runs clean11 and clean12: make signoff from a clean checkout <clean12.rst>`_
 * `Run clean1: the first make signoff from a clean checkout <gre_top_clean1.rst>`_
 * `gre_top: run trunk1, the designed clock distribution <gre_top_trunk1.rst>`_
 * `qr_engine: run main54, the partition at 54% utilization <qr_engine_main54.rst>`_
