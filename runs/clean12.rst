@@ -84,3 +84,42 @@ record 17 of 17 (every figure equal to runs/signoff.csv) and mutants 2 of 2,
 mutant 102's proofs in 10.8 and 11.2 s of the 17 s limit. The partition's
 earlier release trial (commit 92d54d2), run beside the top's sign-off on 11
 cores, had failed on that proof alone (runs/signoff.rst, "Release trials").
+
+The top's sign-off
+------------------
+
+``signoff run signoff/gre_top.toml -j 13 --record`` on the hold variant
+(2,628 s, DRC on 549 of 2,745 windows the longest part): **SIGNOFF PASS
+gre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
+record**. Setup +37.8 ps at SS, hold +5.7 ps, port skew 25.2, 27.7 and 28.4
+ps at SS, TT and FF against 47.05, clock slew 49.2 ps at most, IR drop
+1.01% (VDD) and 0.90% (VSS), 0 DRC violations, LVS, levels (the partition's
+report PASS) and goals (die area 267,575 um2) passed. Its ``--record`` left
+runs/signoff.csv unchanged: all 16 top figures came out as run main4's
+signed-off hold variant had recorded them.
+
+Own checks and flat timing
+--------------------------
+
+=================  =======  ==================================================
+Step               Time     Outcome
+=================  =======  ==================================================
+own_checks         38 s     pass: utilization, channels, SLVT share, group bus
+                            and reflector stage counts
+own_checks_fail    50 s     pass: each check fails on its perturbed input
+top_scan           93 s     pass: the top's chains traced on the hold variant
+scan_shift         663 s    pass at both levels, with the perturbed netlists
+                            failing
+reset_sim          396 s    pass at both levels, with the failing
+                            demonstrations
+flat_timing        959 s    pass: setup +21.6 ps at SS (0 of 113,195 clk_core
+                            endpoints missing), hold +34.1 ps at SS and +8.4 ps
+                            at FF
+=================  =======  ==================================================
+
+``make signoff`` ended 5 h 32 min (19,941 s) after it started, with "0 steps
+failed". The flat run's port and clock tables (runs/flat_clean12, copied from
+build/flat/signoff as scripts/flat_timing.sh wrote them) are byte for byte
+those of run main4bal (runs/flat_main4), and doc/rebudget.rst's after
+columns are generated from this run now (scripts/rebudget.py), with the
+same figures.

@@ -117,6 +117,10 @@ qr_engine  clean12  GDS, signoff    +16.1     0         +14.4      .         0  
                                                                                            --release trial PASS (runs/clean12.rst)
 gre_top    clean12  hold stage      +37.8     0         +9.6       0         0        make signoff's top stages, every count
                                                                                            as in run main4 (runs/clean12.rst)
+gre_top    clean12  hold, signoff   +37.8     0         +5.7       .         0        **PASS**, 29 passed, in make signoff from
+                                                                                           a clean checkout; 0 of 17 steps failed
+flat       clean12  both levels     +21.6     0         +8.4       .         .        make signoff's flat run: passes, tables
+                                                                                           equal to run main4bal's
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Runs main54 rebuild both levels from a clean build folder on the partition

@@ -109,6 +109,23 @@ hold variant, commit 92d54d2, 113 min): **SIGNOFF PASS gre_top: 30 passed;
 not applicable: frozen, antenna, rebuilt, faults**, record 18 of 18, with
 the same figures as its sign-off above.
 
+make signoff, run clean12
+-------------------------
+
+``make signoff`` on a fresh clone of commit 28f2b3d with an empty build
+folder (runs/clean12.rst): 0 of 17 steps failed in 5 h 32 min. The
+partition's ``signoff run signoff/qr_engine.toml -j 4 --record``, on cores
+of its own beside the top's build (37 min): **SIGNOFF PASS qr_engine: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record**.
+The top's ``signoff run signoff/gre_top.toml -j 13 --record`` on the hold
+variant (2,628 s): **SIGNOFF PASS gre_top: 29 passed; not applicable:
+frozen, antenna, rebuilt, faults, record**, setup +37.8 ps, hold +5.7 ps,
+port skew 28.4 ps at FF against 47.05, IR drop 1.01%, 0 DRC violations.
+Neither ``--record`` changed runs/signoff.csv. A ``--release`` trial of
+the partition after its sign-off (``-j 4``, 45 min): **SIGNOFF PASS
+qr_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults**, record 17 of 17, mutants 2 of 2.
+
 make signoff, run clean1
 ------------------------
 
