@@ -123,3 +123,27 @@ build/flat/signoff as scripts/flat_timing.sh wrote them) are byte for byte
 those of run main4bal (runs/flat_main4), and doc/rebudget.rst's after
 columns are generated from this run now (scripts/rebudget.py), with the
 same figures.
+
+Release 1.0
+-----------
+
+On the same build folder, at the same commit 28f2b3d:
+
+* ``make handoff HANDOFF_THREADS=3`` (8 min, 3 cores): 32 views in
+  build/handoff with their MANIFEST ("Built 2026-12-25 20:33 UTC from commit
+  28f2b3d"); each SDC by mode read by a fresh OpenSTA session on its
+  hand-off netlist with no message, and the partition's cell in the top's
+  GDS equal to the partition's GDS (8 instances, 164 cells, 697,058 shapes).
+* ``signoff run signoff/qr_engine.toml --release -j 4`` (above): **SIGNOFF
+  PASS qr_engine: 29 passed**.
+* ``taskset -c 0-11 signoff run signoff/gre_top.toml --release -j 12 --out
+  build/signoff/gre_top_release`` on the hold variant after the chain's
+  sign-off (47 min, beside the chain's own checks and flat run): **SIGNOFF
+  PASS gre_top: 30 passed; not applicable: frozen, antenna, rebuilt,
+  faults**, record 18 of 18 (every figure equal to runs/signoff.csv),
+  mutants 2 of 2, DRC 0 on 549 windows.
+
+Commit 28f2b3d is release 1.0: its clean-checkout ``make signoff``, its
+``make handoff`` and ``signoff run --release`` at both levels all passed.
+The release runs were started by hand; ``make release``, which chains them,
+came after it and has been run only with stub commands.

@@ -109,6 +109,17 @@ hold variant, commit 92d54d2, 113 min): **SIGNOFF PASS gre_top: 30 passed;
 not applicable: frozen, antenna, rebuilt, faults**, record 18 of 18, with
 the same figures as its sign-off above.
 
+Release 1.0
+-----------
+
+At commit 28f2b3d, on run clean12's build folder after its ``make
+signoff`` (runs/clean12.rst, section "Release 1.0"): ``signoff run
+signoff/qr_engine.toml --release -j 4``: **SIGNOFF PASS qr_engine: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults**;
+``signoff run signoff/gre_top.toml --release -j 12``: **SIGNOFF PASS
+gre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults**,
+record 18 of 18; ``make handoff``: 32 views, its checks passed.
+
 make signoff, run clean12
 -------------------------
 
