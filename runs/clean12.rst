@@ -120,9 +120,9 @@ flat_timing        959 s    pass: setup +21.6 ps at SS (0 of 113,195 clk_core
 ``make signoff`` ended 5 h 32 min (19,941 s) after it started, with "0 steps
 failed". The flat run's port and clock tables (runs/flat_clean12, copied from
 build/flat/signoff as scripts/flat_timing.sh wrote them) are byte for byte
-those of run main4bal (runs/flat_main4), and doc/rebudget.rst's after
-columns are generated from this run now (scripts/rebudget.py), with the
-same figures.
+those of run main4bal, which runs/flat_main4 held until they replaced
+it, and doc/rebudget.rst's after columns are generated from this run now
+(scripts/rebudget.py), with the same figures.
 
 Release 1.0
 -----------

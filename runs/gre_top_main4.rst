@@ -298,7 +298,8 @@ setup +21.6 ps at SS (inside u_qr_2, u_loader's shift_code[1] to u_rate's
 norm_fraction[12]; 0 of 113,195 clk_core endpoints missing), hold +34.1 ps
 at SS and +8.4 ps at FF (res_ready to u_res_tx/res_last), clk_fab +688.1
 ps setup and +24.2 ps hold at FF. Flat timing passes at both corners. Its
-tables are in runs/flat_main4 and doc/rebudget.rst's after columns.
+tables were committed as runs/flat_main4 until run clean12's flat run, whose
+tables are byte for byte the same, replaced them (runs/flat_clean12).
 
 .. image:: gre_top_main4_final.png
    :width: 480
