@@ -316,7 +316,8 @@ slowest partition between two counter snapshots.
 
 Measured per partition (the bench's workload run inside the top's sign-off of
 run clean1, ``make signoff`` at commit 771032a, and the same figures in the
-top's sign-off of run main4's hold variant at commit 391223a; 9,740 cycles
+top's sign-off of run main4's hold variant at commit 391223a, and in the
+top's ``--release`` run of release 1.0, commit 28f2b3d; 9,740 cycles
 between the two snapshots):
 
 =========  ======================  ==================  =========
