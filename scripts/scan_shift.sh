@@ -47,26 +47,57 @@ tests/gate/cell_models.sh "$models"
 
 python3 tests/gate/scan_tb.py prepare --work "$work" "${netlists[@]}" "${prepare_args[@]}" | tee "$work/prepare.log"
 mapfile -t sources < "$work/files.txt"
-sources+=("$root/$models" "$root/tb/models/ICGx1_ASAP7_75t_R.sv" "$root/tb/models/fakeram7_64x28.sv")
+# A copy of its own, since a run started beside this one rewrites the shared
+# models, which would send Verilator's makefile back to verilation
+cp "$models" "$work/asap7_cells.v"
+sources+=("$work/asap7_cells.v" "$root/tb/models/ICGx1_ASAP7_75t_R.sv" "$root/tb/models/fakeram7_64x28.sv")
 
 # Build and shift
 case $simulator in
   verilator)
     # The generated C++ is large and runs for seconds only, so it is compiled without optimization.
     # A partition is verilated once as a hierarchical block, which its copies share.
+    #
+    # Verilator's hierarchical makefile names a block's two outputs (qr_engine.sv and
+    # Vqr_engine.mk) in one rule, which make takes as two targets with one recipe. A parallel
+    # build (--binary -j 2) reached both at once and verilated the block twice into one folder,
+    # and the compile could read a half-written header. So verilation runs without --build,
+    # where Verilator verilates the blocks and then the top in one chain, the block's outputs
+    # are made again by a serial make (nothing to do unless an input changed), and only the
+    # compile runs in parallel.
     config=$work/verilator.vlt
     hierarchical=""
     echo '`verilator_config' > "$config"
+    blocks=()
     for module in $(python3 tests/gate/scan_tb.py partitions --work "$work"); do
       echo "hier_block -module \"$module\"" >> "$config"
       hierarchical=--hierarchical
+      blocks+=("$module")
     done
-    verilator --binary --timing $hierarchical -j "$threads" --threads 1 --x-assign fast --x-initial unique \
-      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" "$config" \
-      -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --timescale 1ps/1ps \
+    verilator --cc --exe --main --timing $hierarchical -j "$threads" --threads 1 --x-assign fast --x-initial unique \
+      "$config" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD --timescale 1ps/1ps \
       --top-module scan_shift_tb -Mdir "$work/obj" -o scan_shift_sim \
       "$work/scan_shift_tb.sv" "${sources[@]}" > "$work/build.log" 2>&1 \
+      || { tail -n 30 "$work/build.log"; echo "scan_shift: FAIL the bench did not verilate"; exit 1; }
+    flags=(OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0)
+    if [ -n "$hierarchical" ]; then
+      outputs=()
+      for module in "${blocks[@]}"; do
+        outputs+=("V$module/$module.sv" "V$module/V$module.mk")
+      done
+      make -C "$work/obj" -j 1 -f Vscan_shift_tb_hier.mk "${outputs[@]}" "${flags[@]}" >> "$work/build.log" 2>&1 \
+        || { tail -n 30 "$work/build.log"; echo "scan_shift: FAIL the bench did not verilate"; exit 1; }
+      build=(-f Vscan_shift_tb_hier.mk hier_build)
+    else
+      build=(-f Vscan_shift_tb.mk)
+    fi
+    make -C "$work/obj" -j "$threads" "${build[@]}" "${flags[@]}" >> "$work/build.log" 2>&1 \
       || { tail -n 30 "$work/build.log"; echo "scan_shift: FAIL the bench did not build"; exit 1; }
+    [ -x "$work/obj/scan_shift_sim" ] || { echo "scan_shift: FAIL the build left no simulator"; exit 1; }
+    for module in "${blocks[@]}"; do
+      runs=$(grep -c -- "-f .*/V${module}__hierMkArgs.f\$" "$work/build.log" || true)
+      [ "$runs" = 1 ] || { echo "scan_shift: FAIL block $module was verilated $runs times"; exit 1; }
+    done
     built=$SECONDS
     "$work/obj/scan_shift_sim" +verilator+seed+7 +verilator+rand+reset+2 > "$work/sim.log" 2>&1 \
       || { tail -n 20 "$work/sim.log"; echo "scan_shift: FAIL the simulation stopped"; exit 1; }
