@@ -162,6 +162,36 @@ equivalent, the same note on the pending row. The row stays: the proof
 still runs under the CPU limit (prlimit --cpu=17 in the proof's command),
 so its verdict still rests on its time.
 
+Control mutant 102 under the CPU limit
+--------------------------------------
+
+Signoff settles control mutant 102 (rtl/qr_loader.sv:255, ``iterations !=
+5'd0`` stuck at 1 in the radicand shift) by a pdr proof under a CPU limit of
+17 s (``prlimit --cpu=17`` in mutants/proofs/spread102.log.cmd and
+spread102_strict.log.cmd). The proof's trace is the same in every run and
+only its time varies. When it ends in time the same RTL and bench give 14 of
+20 (bar 14, mutant 102 redrawn as 112, caught), and 13 of 20 when it does
+not. Every other draw and verdict is identical between runs, and the six
+other control survivors are argued under "qr_engine" below. The runs so far:
+
+=================================================  ===========================================
+Run                                                Mutant 102's proof
+=================================================  ===========================================
+partition's first full run, three bench runs       stopped at the limit: 13 of 20
+run main54's sign-off and five ``--only mutants``  7.6 to 13.8 s: 14 of 20 (logs of six runs
+runs, one of them in CI                            remain)
+``--only mutants`` on commit 2b23632, run          proved within the limit, 2 of 2, signoff
+clean1's full sign-off (signoff 1.6d)              noting that nothing failed under the row
+local ``.ci/run``, clean clone of commit 343e064   14.4 s of the 17, 2 of 2
+``--release`` trial on commit 92d54d2, beside the  stopped at the limit: 13 of 20
+top's sign-off on 11 cores
+``--only mutants`` on commit 2ba0b00, 3 cores of   13.4 s, 2 of 2; make signoff pins the
+its own beside the partition's layout on 12        partition's sign-off to 4 cores since
+run clean12: sign-off and ``--release`` trial,     8.3 to 11.2 s, 2 of 2
+4 cores of their own; local ``.ci/run`` on 3
+cores of its own
+=================================================  ===========================================
+
 qr_engine
 ---------
 
