@@ -121,6 +121,12 @@ gre_top    clean12  hold, signoff   +37.8     0         +5.7       .         0  
                                                                                            a clean checkout; 0 of 17 steps failed
 flat       clean12  both levels     +21.6     0         +8.4       .         .        make signoff's flat run: passes, tables
                                                                                            equal to run main4bal's
+all        clean13  make signoff    +21.6     0         +8.4       .         0        commit 03d930a: both levels PASS, flat
+                                                                                           passes; top scan shift bench build raced
+                                                                                           (runs/clean13.rst)
+all        race13   scan shift      .         .         .          .         .        fixed script (a428248) on clean12's build:
+                                                                                           3 of 3 top runs pass, the perturbed copy
+                                                                                           fails; SIGNOFF_FROM=scan_shift 0 failed
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Runs main54 rebuild both levels from a clean build folder on the partition
@@ -146,6 +152,7 @@ as main.
 
 Records:
 
+* `Run clean13: the top's scan shift bench build races <clean13.rst>`_
 * `Runs clean11 and clean12: make signoff from a clean checkout <clean12.rst>`_
 * `Run clean1: the first make signoff from a clean checkout <gre_top_clean1.rst>`_
 * `gre_top: run trunk1, the designed clock distribution <gre_top_trunk1.rst>`_
