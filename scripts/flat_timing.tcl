@@ -24,6 +24,14 @@ foreach vt {L SL R} {
     $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
 }
 lappend libs $platform/lib/NLDM/fakeram7_64x28.lib
+
+# FLAT_LIBS replaces the list, for example with sign-off's copies. The stock
+# clock gates time GCLK only under a when condition, which leaves every gated
+# register unclocked once scan_en is held high.
+if {[info exists ::env(FLAT_LIBS)]} {
+  set libs $::env(FLAT_LIBS)
+}
+
 # Output pins with timing groups in the stock libraries
 suppress_msg 1212
 foreach lib $libs {
@@ -115,13 +123,23 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
 # Read as the flow reads them once the tree is built: clocks propagated and
 # port budgets from the mean clock arrival.
 set ::clock_tree_built 1
-source constraints/gre_top_func.sdc
+set mode func
+if {[info exists ::env(FLAT_MODE)]} {
+  set mode $::env(FLAT_MODE)
+}
+source constraints/gre_top_$mode.sdc
 foreach clock [all_clocks] {
   if {![$clock is_propagated]} {
     set_propagated_clock $clock
   }
 }
 puts "flat_timing: constraints read ([elapsed])"
+
+# A what-if script takes the session over here and ends it
+if {[info exists ::env(FLAT_WHATIF)]} {
+  source $::env(FLAT_WHATIF)
+  exit
+}
 
 # Slack per path group
 # Groups are the clocks, and 'path delay' for the bounds on resets and crossings.
