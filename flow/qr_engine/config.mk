@@ -91,3 +91,6 @@ export HOLD_SLACK_MARGIN      = 15
 export TNS_END_PERCENT        = 100
 export PRE_CTS_TCL            = $(QR_ENGINE_FLOW)/pre_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# SRAM clock offset against the bank registers at FF (sram_clock.tcl), from
+# write hold at FF and read hold at SS
+export QR_ENGINE_SRAM_OFFSET ?= -58
