@@ -266,6 +266,6 @@ gre_top-netlist:
 GRE_TOP_SCAN_ODB ?= $(GRE_TOP_RESULTS)/6_final.odb
 gre_top-scan-check:
 	openroad -python -exit scripts/check_top_scan.py $(GRE_TOP_SCAN_ODB) --partition $(QR_ENGINE_VIEWS)/6_final.odb
-	for fault in mix sync balance break; do \
+	for fault in mix sync balance break lockup lockup-clock lockup-extra; do \
 	  ! openroad -python -exit scripts/check_top_scan.py $(GRE_TOP_SCAN_ODB) --partition $(QR_ENGINE_VIEWS)/6_final.odb --perturb $$fault || exit 1; \
 	done

@@ -1,11 +1,14 @@
 # Top scan chains: each partition chain continues through a share of the top's clk_core flops,
-# and chain 16 holds the clk_fab flops
+# one clock branch at a time with a lockup latch at each change, and chain 16 holds the clk_fab flops
+
+source flow/gre_top/plan.tcl
+source flow/gre_top/clock_groups.tcl
+source flow/qr_engine/scan_ports.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
-
-source flow/qr_engine/scan_ports.tcl
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 
 # Middle of a port or pin
 proc pin_xy {object} {
@@ -89,7 +92,8 @@ if {![dict size $following]} {
 }
 set seconds [dict values $following]
 
-# Scan flops by clock domain, a synchronizer's stages as one unit at its first stage
+# Scan flops by clock domain, a synchronizer's stages as one unit at its first stage, and a
+# clk_core unit by the late-tap group that the tree will give its first stage's clock pin
 set units [dict create clk_core {} clk_fab {}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] eq "NULL" || $inst in $seconds} continue
@@ -101,7 +105,12 @@ foreach inst [$block getInsts] {
   if {[dict exists $following $inst]} {
     lappend flops [dict get $following $inst]
   }
-  dict lappend units $domain [list {*}[pin_xy [$inst findITerm SI]] $flops]
+  set unit [list {*}[pin_xy [$inst findITerm SI]] $flops]
+  if {$domain eq "clk_core"} {
+    lassign [[$inst findITerm CLK] getAvgXY] - x y
+    lappend unit [clock_group_at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $spine_x $cross_y0 $north_y $hub_x0]
+  }
+  dict lappend units $domain $unit
 }
 
 # Ends of each chain: from the partition's scan_out pin to the port, or from port to port
@@ -113,44 +122,123 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 lappend ends [list [$block findBTerm "scan_in\[16\]"] [$block findBTerm "scan_out\[16\]"]]
 
-# Shares of the clk_core flops: each unit goes to the chain whose straight path it lengthens least,
-# taking first the units that lose most by a second choice, until every chain holds its equal share.
-# Equal shares balance the chains because every partition chain has the same length within one flop.
+# The lockup latch behind a partition's chain is clocked with the partition, from the early
+# tap that flow/gre_top/clock_trunk.tcl gives the partitions of a spine: it sits where that
+# tap will, in the spine's middle at the mean height of their clock pins.
+set partition_spine {}
+set pin_heights {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [[$inst findITerm clk_core] getAvgXY] - x y
+  set spine [clock_group_at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $spine_x $cross_y0 $north_y $hub_x0]
+  if {$spine ni {A B C D}} {
+    utl::error FLW 824 "[$inst getName]/clk_core faces no spine"
+  }
+  dict set partition_spine [$inst getName] $spine
+  dict lappend pin_heights $spine $y
+}
+set early_points {}
+foreach spine $spine_x {
+  lassign $spine name x0 x1
+  set heights [dict get $pin_heights $name]
+  dict set early_points $name [list [ord::microns_to_dbu [expr {($x0 + $x1) / 2.0}]] \
+    [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]]
+}
+set starts {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend starts [dict get $early_points [dict get $partition_spine "u_qr_[expr {$chain / 2}]"]]
+}
+
+# Equal shares of the clk_core flops: the partition's two chains differ by under 1%
 set core_units [dict get $units clk_core]
 set core_flops [tcl::mathop::+ {*}[lmap unit $core_units {llength [lindex $unit 2]}]]
 set room {}
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend room [expr {$core_flops / 16 + ($chain < $core_flops % 16)}]
 }
-set anchors [lmap end [lrange $ends 0 15] {concat [pin_xy [lindex $end 0]] [pin_xy [lindex $end 1]]}]
-set ranked {}
+
+# Cost of a unit on a chain: its detour from the chain's lockup latch to the port
+set unit_costs {}
+set group_flops {}
+set group_costs {}
 foreach unit $core_units {
-  lassign $unit x y flops
+  lassign $unit x y flops group
   set costs {}
+  foreach start $starts end [lrange $ends 0 15] {
+    lassign $start x0 y0
+    lassign [pin_xy [lindex $end 1]] x1 y1
+    lappend costs [expr {abs($x - $x0) + abs($y - $y0) + abs($x - $x1) + abs($y - $y1)}]
+  }
+  lappend unit_costs $costs
+  dict incr group_flops $group [llength $flops]
+  if {![dict exists $group_costs $group]} {
+    dict set group_costs $group [lrepeat 16 0]
+  }
+  dict set group_costs $group [lmap total [dict get $group_costs $group] cost $costs {expr {$total + $cost}}]
+}
+
+# Flops of each group for each chain: the cheapest pair of a share with room and a group
+# with flops left first, by the group's mean detour. Each step fills a share or empties a
+# group, so the chains take at most 15 groups beyond one each, and so few branch changes.
+set pairs {}
+dict for {group costs} $group_costs {
   set chain 0
-  foreach anchor $anchors {
-    lassign $anchor x0 y0 x1 y1
-    lappend costs [list $chain [expr {abs($x - $x0) + abs($y - $y0) + abs($x - $x1) + abs($y - $y1)}]]
+  foreach cost $costs {
+    lappend pairs [list $chain $group [expr {double($cost) / [dict get $group_flops $group]}]]
     incr chain
   }
-  set costs [lsort -integer -index 1 $costs]
-  set regret [expr {[lindex $costs 1 1] - [lindex $costs 0 1]}]
-  lappend ranked [list [llength $flops] $regret $unit $costs]
 }
+set supply $group_flops
+set demand $room
+set quotas {}
+foreach pair [lsort -real -index 2 $pairs] {
+  lassign $pair chain group
+  set flops [expr {min([lindex $demand $chain], [dict get $supply $group])}]
+  if {$flops > 0} {
+    dict set quotas $chain $group $flops
+    lset demand $chain [expr {[lindex $demand $chain] - $flops}]
+    dict set supply $group [expr {[dict get $supply $group] - $flops}]
+  }
+}
+
+# Each group's units to its chains: the units that lose most by a second choice first,
+# to the cheapest chain with room left in its quota. A synchronizer's two stages may take
+# a quota one flop over.
 set shares [lrepeat 16 {}]
-foreach entry [lsort -integer -decreasing -index 0 [lsort -integer -decreasing -index 1 $ranked]] {
-  lassign $entry size - unit costs
-  foreach cost $costs {
-    set chain [lindex $cost 0]
-    if {[lindex $room $chain] >= $size} break
+dict for {group -} $group_flops {
+  set chains {}
+  set quota {}
+  dict for {chain entry} $quotas {
+    if {[dict exists $entry $group]} {
+      lappend chains $chain
+      dict set quota $chain [dict get $entry $group]
+    }
   }
-  if {[lindex $room $chain] < $size} {
-    utl::error FLW 823 "no chain has room for [lindex $unit 2]"
+  set ranked {}
+  foreach unit $core_units costs $unit_costs {
+    if {[lindex $unit 3] ne $group} continue
+    set choices [lsort -integer -index 1 [lmap chain $chains {list $chain [lindex $costs $chain]}]]
+    set regret [expr {[llength $choices] > 1 ? [lindex $choices 1 1] - [lindex $choices 0 1] : 0}]
+    lappend ranked [list [llength [lindex $unit 2]] $regret $unit $choices]
   }
-  lset room $chain [expr {[lindex $room $chain] - $size}]
-  lset shares $chain [concat [lindex $shares $chain] [list $unit]]
+  foreach entry [lsort -integer -decreasing -index 0 [lsort -integer -decreasing -index 1 $ranked]] {
+    lassign $entry size - unit choices
+    set chain ""
+    foreach choice $choices {
+      if {[dict get $quota [lindex $choice 0]] >= $size} {
+        set chain [lindex $choice 0]
+        break
+      }
+    }
+    if {$chain eq ""} {
+      set chain [lindex [lsort -integer -decreasing -stride 2 -index 1 $quota] 0]
+    }
+    dict set quota $chain [expr {[dict get $quota $chain] - $size}]
+    set share [lindex $shares $chain]
+    dict lappend share $group $unit
+    lset shares $chain $share
+  }
 }
-lappend shares [dict get $units clk_fab]
 
 # Order along a chain by cheapest insertion between its ends, farthest units first
 proc insertion_order {units x0 y0 x1 y1} {
@@ -183,18 +271,62 @@ proc insertion_order {units x0 y0 x1 y1} {
   return [concat {*}$path]
 }
 
+proc permutations {items} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set result {}
+  foreach item $items {
+    foreach rest [permutations [lsearch -all -inline -exact -not $items $item]] {
+      lappend result [concat [list $item] $rest]
+    }
+  }
+  return $result
+}
+
+proc middle {units} {
+  set xs [lmap unit $units {lindex $unit 0}]
+  set ys [lmap unit $units {lindex $unit 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# A lockup latch, open while its clock is low, on the branch that the chain leaves
+proc lockup_latch {block master name clock_net input_net x y branch} {
+  set latch [odb::dbInst_create $block $master $name]
+  [$latch findITerm CLK] connect $clock_net
+  [$latch findITerm D] connect $input_net
+  [$latch findITerm Q] connect [odb::dbNet_create $block ${name}_q]
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  clock_branch_stitch $latch $branch
+  return $latch
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain <= 16} {incr chain} {
   lassign [lindex $ends $chain] start out_port
-  set flops [insertion_order [lindex $shares $chain] {*}[pin_xy $start] {*}[pin_xy $out_port]]
+  lassign [pin_xy $out_port] port_x port_y
 
-  # Chain input: the partition's scan_out, or a buffer at the port
+  # Chain input: the partition's scan_out and a lockup latch on the partition's
+  # clock, or a buffer at the port
+  set latches {}
+  set lines {}
   if {$chain < 16} {
+    set partition [[$start getInst] getName]
     set shift_net [$start getNet]
     if {$shift_net eq "NULL"} {
       set shift_net [odb::dbNet_create $block scan_partition_$chain]
       $start connect $shift_net
     }
+    lassign [lindex $starts $chain] x y
+    set partition_clock [[[$start getInst] findITerm clk_core] getNet]
+    set latch [lockup_latch $block $lockup_master scan_lockup_${chain}_0 $partition_clock $shift_net $x $y $partition]
+    lappend latches $latch
+    lappend lines [format "  %-12s partition chain to %s" $partition [[$start getMTerm] getName]]
+    lappend lines "  lockup [$latch getName] on $partition's clock pin (early tap of spine [dict get $partition_spine $partition])"
+    set shift_net [[$latch findITerm Q] getNet]
+    lassign [pin_xy [$latch findITerm Q]] x y
+    set share [lindex $shares $chain]
   } else {
     set in_net [$start getNet]
     if {$in_net eq "NULL"} {
@@ -205,31 +337,77 @@ for {set chain 0} {$chain <= 16} {incr chain} {
     [$in_buffer findITerm A] connect $in_net
     set shift_net [odb::dbNet_create $block scan_in_$chain]
     [$in_buffer findITerm Y] connect $shift_net
+    lassign [pin_xy $start] x y
+    set share [dict create clk_fab [dict get $units clk_fab]]
   }
+  set wire [expr {$chain < 16 ? abs($x - [lindex [pin_xy $start] 0]) + abs($y - [lindex [pin_xy $start] 1]) : 0}]
 
-  # Flop to flop, QN to SI
-  set wire 0
-  lassign [pin_xy $start] x y
-  foreach flop $flops {
-    [$flop findITerm SI] connect $shift_net
-    lassign [pin_xy [$flop findITerm SI]] next_x next_y
-    set wire [expr {$wire + abs($next_x - $x) + abs($next_y - $y)}]
-    lassign [pin_xy [$flop findITerm QN]] x y
-    set shift_net [[$flop findITerm QN] getNet]
-    if {$shift_net eq "NULL"} {
-      set shift_net [odb::dbNet_create $block "[$flop getName]_scan_qn"]
-      [$flop findITerm QN] connect $shift_net
+  # Group order: the shortest path from the chain's start through each group's centre to the port
+  set best_cost ""
+  foreach order [permutations [dict keys $share]] {
+    set cost 0
+    lassign [list $x $y] at_x at_y
+    foreach group $order {
+      lassign [middle [dict get $share $group]] next_x next_y
+      incr cost [expr {abs($next_x - $at_x) + abs($next_y - $at_y)}]
+      lassign [list $next_x $next_y] at_x at_y
+    }
+    incr cost [expr {abs($port_x - $at_x) + abs($port_y - $at_y)}]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best_cost $cost
+      set groups $order
     }
   }
-  lassign [pin_xy $out_port] next_x next_y
-  set wire [expr {$wire + abs($next_x - $x) + abs($next_y - $y)}]
+
+  # Group by group, QN to SI, with a lockup latch at each change on the group left
+  set length 0
+  set launch ""
+  foreach group $groups next [lrange $groups 1 end] {
+    if {$next eq ""} {
+      lassign [list $port_x $port_y] to_x to_y
+    } else {
+      lassign [middle [dict get $share $next]] to_x to_y
+    }
+    set flops [insertion_order [dict get $share $group] $x $y $to_x $to_y]
+    if {$launch ne ""} {
+      lassign [$launch getLocation] latch_x latch_y
+      set latch [lockup_latch $block $lockup_master scan_lockup_${chain}_[llength $latches] \
+        [[$launch findITerm CLK] getNet] $shift_net [expr {$latch_x + [[$launch getMaster] getWidth]}] $latch_y \
+        [clock_branch_stitched $launch]]
+      lappend latches $latch
+      lappend lines "  lockup [$latch getName] on [clock_branch_stitched $launch]"
+      lassign [pin_xy [$latch findITerm D]] next_x next_y
+      set wire [expr {$wire + abs($next_x - $x) + abs($next_y - $y)}]
+      lassign [pin_xy [$latch findITerm Q]] x y
+      set shift_net [[$latch findITerm Q] getNet]
+    }
+    foreach flop $flops {
+      [$flop findITerm SI] connect $shift_net
+      if {$chain < 16} {
+        clock_branch_stitch $flop $group
+      }
+      lassign [pin_xy [$flop findITerm SI]] next_x next_y
+      set wire [expr {$wire + abs($next_x - $x) + abs($next_y - $y)}]
+      lassign [pin_xy [$flop findITerm QN]] x y
+      set shift_net [[$flop findITerm QN] getNet]
+      if {$shift_net eq "NULL"} {
+        set shift_net [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+        [$flop findITerm QN] connect $shift_net
+      }
+    }
+    set launch [lindex $flops end]
+    incr length [llength $flops]
+    lappend lines [format "  %-12s %5d flops, %s to %s" $group [llength $flops] [[lindex $flops 0] getName] [$launch getName]]
+  }
+  set wire [expr {$wire + abs($port_x - $x) + abs($port_y - $y)}]
 
   # Chain output through a buffer at the port, in place of the RTL's connection
   scan_port_output $block $buffer_master $out_port $shift_net $chain
 
   set from [expr {$chain < 16 ? "[[$start getInst] getName]/[[$start getMTerm] getName]" : [$start getName]}]
-  puts $report [format "chain %d: %d flops from %s, %.1f um of shift wire, %s to %s" $chain [llength $flops] \
-    $from [ord::dbu_to_microns $wire] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+  puts $report [format "chain %d: %d top flops from %s, %d lockup latches, %.1f um of shift wire, groups %s" $chain $length \
+    $from [llength $latches] [ord::dbu_to_microns $wire] [join $groups ", "]]
+  puts $report [join $lines \n]
 }
 close $report
 puts [exec cat $::env(REPORTS_DIR)/scan_chains.txt]
