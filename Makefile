@@ -89,8 +89,10 @@ views-early-qr_engine:
 # variant reads the partition's final constraint set.
 QR_ENGINE_ECO = $(QR_ENGINE_WORK)/results/asap7/qr_engine/eco
 QR_ENGINE_ECO_SDC = constraints/qr_engine_func.sdc
-# Flat timing read hold inside the partition 9.6 ps worse than alone
-QR_ENGINE_ECO_HOLD_MARGIN ?= 15
+# The flow's extraction gave the same hold slacks as sign-off's, and flat
+# timing the same inside the partition as alone; the margin covers only the
+# ECO's new wires, estimated until they are routed (runs/qr_engine_r11.rst)
+QR_ENGINE_ECO_HOLD_MARGIN ?= 2
 QR_ENGINE_ECO_FLOW = $(QR_ENGINE_FLOW) FLOW_VARIANT=eco SDC_FILE=$(QR_ENGINE_ECO_SDC) QR_ENGINE_SDC=$(QR_ENGINE_ECO_SDC)
 .PHONY: eco-qr_engine views-eco-qr_engine
 eco-qr_engine:
