@@ -5,7 +5,8 @@ The plan was reviewed before design work began by working concrete cases
 through it, and a second reading found R-1 to R-6. The revised top clock
 distribution was reviewed before it was built (DR-15 to DR-18), and a
 reading of the first routed top found C-1 to C-7, run clean1 C-8 and run
-main4 C-9. Each row gives the failing case, its severity, the fix now in the specification or the reason
+main4 C-9. The plan of release 1.1, the hold-cell recovery, was reviewed
+before it was built (DR-19 to DR-23). Each row gives the failing case, its severity, the fix now in the specification or the reason
 for none, and the test or run that covers it.
 
 .. list-table::
@@ -368,3 +369,58 @@ for none, and the test or run that covers it.
        stage"): one buffer more for spine C, one fewer for spine B, port
        registers -26.5 to +26.0 ps from the mean at SS (late-derated), and
        signoff's port skew on the hold variant (runs/signoff.rst).
+   * - DR-19
+     - The top's hold-cell target was not derived. With any positive repair
+       margin, each hop whose slack before repair is below it still takes
+       a cell, and the top's registers were already at one depth.
+     - serious
+     - The bar is 2,000 hold cells at each level, and the count that the
+       trial database's histogram predicts at the chosen margins is
+       written down before the full run and compared with the result.
+     - Partition: 491 predicted from the trial's tree before repair at 5
+       ps, about 575 with the trial's own calibration; run r11 has 798, the input ports' cells giving 10.2 ps each where 14.5 were counted
+       (runs/qr_engine_r11.rst, "Predicted hold cells" and "Hold
+       account"). Top: not yet built.
+   * - DR-20
+     - Moving the ungated registers to the gated depth shifts their port
+       and internal paths against fixed budgets.
+     - serious
+     - Re-time release 1.0's partition and flat databases with each
+       candidate group moved, and move only what the table allows.
+     - scripts/whatif_clock.sh (runs/qr_engine_r11.rst, "What-if"): no
+       group goes negative, but the groups lag the gated mean by only 4 to
+       6 ps at FF, since the 30 ps of the account was the derate's early
+       and late split. The tree stage's own measurement keeps the tree
+       builder's chain (one buffer is 14.5 ps). Flat timing of release 1.1:
+       not yet run.
+   * - DR-21
+     - The SRAM clock offset is bounded by read hold, and a tap above the
+       lane's gate would leave the SRAMs ungated.
+     - serious
+     - The offset from write hold at FF and read hold at SS and FF, with
+       the view's figures and the tree's corner ratio; the tap below the
+       lane's gate.
+     - The derivation (runs/qr_engine_r11.rst, "SRAM clock offset"): -113
+       to -45 ps at FF meets both, aimed at -58; the taps reach -16.6 to
+       -34.7 ps from below the gate. Run r11's sign-off: slack at SS and FF in both modes and
+       equivalence pass with the taps in.
+   * - DR-22
+     - The margins were to be measured on release 1.0's database, whose
+       tree, SRAM leaves and chains are the ones being replaced.
+     - serious
+     - Measure on a trial database of this release, per corner, over every
+       endpoint within 20 ps, and choose the margin so that the routed ECO
+       inserts about 50 cells at most.
+     - The margin table on run trial (runs/qr_engine_r11.rst, "Margins"):
+       5 ps at the tree and global route, 2 ps at the ECO; run r11's ECO
+       inserted 29 hold cells. Top: not yet measured.
+   * - DR-23
+     - Hops between clock branches fail hold on the branches' whole
+       non-common clock path.
+     - minor
+     - A lockup latch at every branch change; chain balance and the scan
+       shift simulation in the release's pass criteria.
+     - Partition: check_floorplan's lockup check and the shift simulation
+       (run r11: chains of 3,182 and 3,156 flops pass, perturbed copies fail); top: check_top_scan.py and the shift simulation on a
+       placed top (commit be14c5f), not yet on a routed one.
+

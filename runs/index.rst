@@ -127,6 +127,14 @@ all        clean13  make signoff    +21.6     0         +8.4       .         0  
 all        race13   scan shift      .         .         .          .         .        fixed script (a428248) on clean12's build:
                                                                                            3 of 3 top runs pass, the perturbed copy
                                                                                            fails; SIGNOFF_FROM=scan_shift 0 failed
+qr_engine  trial    detailed route  +24.6     0         +9.0       .         0        release 1.1 flow at 15 ps: 2,009 + 89 hold
+                                                                                           buffers; signoff --only timing,logic
+qr_engine  r11      clock tree      .         .         .          .         .        5 ps margin: 752 hold buffers (219
+                                                                                           endpoints); SRAM taps -16.6 to -34.7 ps
+qr_engine  r11      ECO, signoff    +21.0     0         +2.2       .         0        **PASS** with --record (28 passed); 798
+                                                                                           hold cells (4,008 before)
+gre_top    r11      placement       .         .         .          .         .        partition r11's views; chains by branch,
+                                                                                           21 lockup latches; check_top_scan passes
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Runs main54 rebuild both levels from a clean build folder on the partition
@@ -152,6 +160,7 @@ as main.
 
 Records:
 
+* `qr_engine: release 1.1's hold-cell recovery (runs trial and r11) <qr_engine_r11.rst>`_
 * `Run clean13: the top's scan shift bench build races <clean13.rst>`_
 * `Runs clean11 and clean12: make signoff from a clean checkout <clean12.rst>`_
 * `Run clean1: the first make signoff from a clean checkout <gre_top_clean1.rst>`_
