@@ -135,6 +135,8 @@ qr_engine  r11      ECO, signoff    +21.0     0         +2.2       .         0  
                                                                                            hold cells (4,008 before)
 gre_top    r11      placement       .         .         .          .         .        partition r11's views; chains by branch,
                                                                                            21 lockup latches; check_top_scan passes
+gre_top    r11      clock tree      -36.0     .         -9.1       .         .        trial margin 5 ps: 10 hold buffers; chain
+                                                                                           11's end misses its scan_out budget
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Runs main54 rebuild both levels from a clean build folder on the partition
@@ -160,6 +162,7 @@ as main.
 
 Records:
 
+* `gre_top: run r11, release 1.1's top (placement and a first tree) <gre_top_r11.rst>`_
 * `qr_engine: release 1.1's hold-cell recovery (runs trial and r11) <qr_engine_r11.rst>`_
 * `Run clean13: the top's scan shift bench build races <clean13.rst>`_
 * `Runs clean11 and clean12: make signoff from a clean checkout <clean12.rst>`_
