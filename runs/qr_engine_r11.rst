@@ -261,3 +261,15 @@ at sign-off is 2.2 ps where release 1.0 had 14.4: the ECO repairs to 2 ps
 now, not 15, and flat timing read every internal endpoint of release 1.0
 the same as the partition alone ("Flat context"). Flat timing of release
 1.1 waits for its top.
+
+Lines from the logs::
+
+  4_1_cts.log  clock_depth: 0 of 5 chain buffers removed, ungated registers now -4.6 ps (SS) and +2.0 ps (FF) from the gated mean
+               sram_clock: g_lane\[1\].u_lane/g_bank\[1\].u_sram/u_macro on lane_clk\[1\] through sram_clock_tap_3, -34.7 ps at FF against its bank registers, offset -58.0
+               [INFO RSZ-0046] Found 219 endpoints with hold violations.
+               [INFO RSZ-0032] Inserted 752 hold buffers.
+  5_1_grt.log  [INFO RSZ-0032] Inserted 17 hold buffers.
+  5_4_eco.log  worst slack min -2.1
+               [INFO RSZ-0032] Inserted 29 hold buffers.
+  signoff      figures: ... cell_area_um2=8921 ... power_mw=45.296 period_ns=0.941 setup_slack_ns=0.021002 hold_slack_ns=0.002167 timed_endpoints=26050
+               SIGNOFF PASS qr_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
