@@ -22,16 +22,52 @@ centre 1,827 registers). clock_balance.tcl set the chains in two passes
 (23.6 ps SS, 12.5 ps FF a buffer). The repair after the tree then left
 two misses that release 1.0's tree did not have:
 
-* setup -36.0 ps at SS from u_sorter/entry_valid[0][0] to scan_out[11]:
-  chain 11 ends in the west group after 1,886 um of shift wire, and its
-  last flop drives the scan_out port against the port's budget;
-* hold -9.1 ps at FF from ch_valid to u_ch_rx/port_valid, which the repair
-  left (RSZ-0064, 10 hold buffers inserted in all, 105 endpoints found
-  again at global routing).
+* setup -36.0 ps at SS from u_sorter/entry_valid[0][0] to output port
+  scan_out[11]: chain 11 ended in the west group 617 um from its port, and
+  its last flop drives the port against the port's output budget;
+* hold -9.1 ps at FF from input port ch_valid to u_ch_rx/port_valid.
 
-Release 1.0's tree, at 25 ps, had setup -4.0 ps and hold +24.8 ps with
-5,348 hold buffers. The chains' ends must come next to their scan_out
-ports, and the ch_valid hold miss must be read, before the top's stages
-go on; the margin measurement also waits for that. Global and detailed
-routing of this trial were still running when this record was written, and
-nothing after the tree is judged here.
+The repair's log reads "Inserted 10 hold buffers" and RSZ-0064, but the
+database holds 500. The hold repair sets its count back to zero each time
+it backs a buffer out for setup or slew, and a pass that ends on a lower
+count than it began reads as no progress, so it stops. Replayed on the
+same database with its debug output, it had inserted 531 buffers and kept
+500; a second ``repair_timing -hold`` then mended port_valid with 2
+buffers (+5.0 ps) and left setup as it was. Release 1.0's tree is read the
+same way: its log said 5,348, its 4_cts.odb holds 5,835 hold buffers
+anywhere in the hierarchy (5,262 named at the top level, the figure that
+scripts/top_hold_account.py gave). The RSZ-0032 line is therefore no count
+of hold cells; the partition's counts in runs/qr_engine_r11.rst come from
+the database (scripts/hold_account.tcl).
+
+Run r11b
+--------
+
+Two changes followed, tried on a copy of run r11 placed again from its
+global placement (run r11b, same views and thread count):
+
+* The stitch ends each chain in the group of the top unit nearest its
+  scan_out port, and deals that group's units among the chains ending
+  there, nearest the port first, so that each chain's last flop stands
+  next to its port. The last hops fell from 2.7 to 617 um (run r11) and
+  3.5 to 338 um (release 1.0) to 3.5 to 8.0 um, except chains 12 to 15,
+  whose nearest top flops are about 85 um from the north ports (over 312
+  ps of setup to spare). The chains take 33 lockup latches (21 before),
+  since most now cross into a spine group, and 0.8% balance as before;
+  check_top_scan.py passes on the placed database.
+* flow/gre_top/cts_repair.tcl runs the hold repair again, at most twice,
+  while hold is below the margin.
+
+The tree of run r11b at the trial margin of 5 ps: setup -5.3 ps at SS,
+hold +5.0 ps at FF, 743 hold buffers in the database (the log reads 32,
+then 2). Every scan_out port meets (worst +312.8 ps), and port_valid has
++7.0 ps of hold at FF. The setup miss sits on the hops where chains 8 to 11
+enter spine C: a lockup latch on the centre or west branch drives about
+280 um of wire into a spine C flop in the half cycle that the latch leaves,
+while spine C's clock arrives about 100 ps before centre's at SS (chain 10
+-5.3 ps, chain 8 +4.1, chains 9 and 11 +6.3). Putting those latches beside
+the flop they feed, so that the long wire has the whole cycle, or a
+different share of the spine groups is the next step. The margin
+measurement, routing and the top's later stages wait for it. A routing
+trial of run r11's tree (global and detailed routing on 10 threads) was
+still running when this record was written.

@@ -135,8 +135,10 @@ qr_engine  r11      ECO, signoff    +21.0     0         +2.2       .         0  
                                                                                            hold cells (4,008 before)
 gre_top    r11      placement       .         .         .          .         .        partition r11's views; chains by branch,
                                                                                            21 lockup latches; check_top_scan passes
-gre_top    r11      clock tree      -36.0     .         -9.1       .         .        trial margin 5 ps: 10 hold buffers; chain
-                                                                                           11's end misses its scan_out budget
+gre_top    r11      clock tree      -36.0     .         -9.1       .         .        trial margin 5 ps: 500 hold buffers (log:
+                                                                                           10); chain 11 ends 617 um from its port
+gre_top    r11b     clock tree      -5.3      .         +5.0       .         .        chains end at their ports, 33 latches,
+                                                                                           hold repair rerun: 743 hold buffers
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Runs main54 rebuild both levels from a clean build folder on the partition

@@ -157,6 +157,68 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend room [expr {$core_flops / 16 + ($chain < $core_flops % 16)}]
 }
 
+# Groups at the ports: the group of the unit nearest a chain's scan_out port ends that chain.
+# Its units are dealt in turn, nearest the ports first, among the chains that it ends, so that
+# each chain walks the group towards its port and its last flop, which drives the port against
+# the port's output budget, stands next to the port.
+set group_chains {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lassign [pin_xy [lindex $ends $chain 1]] port_x port_y
+  set best_cost ""
+  foreach unit $core_units {
+    lassign $unit x y - group
+    set cost [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best_cost $cost
+      set end_group $group
+    }
+  }
+  dict lappend group_chains $end_group $chain
+}
+set dealt [lrepeat 16 {}]
+dict for {group chains} $group_chains {
+  lassign [pin_xy [lindex $ends [lindex $chains 0] 1]] port_x port_y
+  set keyed {}
+  foreach unit $core_units {
+    lassign $unit x y - unit_group
+    if {$unit_group eq $group} {
+      lappend keyed [list [expr {abs($x - $port_x) + abs($y - $port_y)}] $unit]
+    }
+  }
+  set index 0
+  foreach entry [lsort -integer -index 0 $keyed] {
+    set chain [lindex $chains [expr {$index % [llength $chains]}]]
+    lset dealt $chain [concat [lindex $dealt $chain] [list [lindex $entry 1]]]
+    incr index
+  }
+}
+set end_units {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set flops [tcl::mathop::+ {*}[lmap unit [lindex $dealt $chain] {llength [lindex $unit 2]}]]
+  if {$flops > [lindex $room $chain]} {
+    utl::error FLW 825 "chain $chain: $flops flops of its last group, more than its share"
+  }
+  lset room $chain [expr {[lindex $room $chain] - $flops}]
+  lappend end_units [lindex $dealt $chain 0]
+}
+set core_units [lmap unit $core_units {
+  if {[dict exists $group_chains [lindex $unit 3]]} continue
+  set unit
+}]
+
+# Last unit of the clk_fab chain: the unit nearest its port
+lassign [pin_xy [lindex $ends 16 1]] port_x port_y
+set best_cost ""
+foreach unit [dict get $units clk_fab] {
+  lassign $unit x y
+  set cost [expr {abs($x - $port_x) + abs($y - $port_y)}]
+  if {$best_cost eq "" || $cost < $best_cost} {
+    set best_cost $cost
+    set end_unit $unit
+  }
+}
+lappend end_units $end_unit
+
 # Cost of a unit on a chain: its detour from the chain's lockup latch to the port
 set unit_costs {}
 set group_flops {}
@@ -238,6 +300,11 @@ dict for {group -} $group_flops {
     dict lappend share $group $unit
     lset shares $chain $share
   }
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set share [lindex $shares $chain]
+  dict set share [lindex $end_units $chain 3] [lindex $dealt $chain]
+  lset shares $chain $share
 }
 
 # Order along a chain by cheapest insertion between its ends, farthest units first
@@ -342,9 +409,26 @@ for {set chain 0} {$chain <= 16} {incr chain} {
   }
   set wire [expr {$chain < 16 ? abs($x - [lindex [pin_xy $start] 0]) + abs($y - [lindex [pin_xy $start] 1]) : 0}]
 
-  # Group order: the shortest path from the chain's start through each group's centre to the port
+  # Group order: the shortest path from the chain's start through each group's centre to the
+  # group of the chain's last unit. The latch into that group gives its hop half a cycle less
+  # the skew from the later taps, so the group before it is the one nearest it.
+  set end_unit [lindex $end_units $chain]
+  set end_group [expr {$chain < 16 ? [lindex $end_unit 3] : "clk_fab"}]
+  unset -nocomplain entry_unit
+  set others [lsearch -all -inline -exact -not [dict keys $share] $end_group]
+  set tail $end_group
+  if {[llength $others] > 1} {
+    lassign [middle [dict get $share $end_group]] end_x end_y
+    set nearest [lindex [lsort -integer -index 1 [lmap group $others {
+      lassign [middle [dict get $share $group]] group_x group_y
+      list $group [expr {abs($group_x - $end_x) + abs($group_y - $end_y)}]
+    }]] 0 0]
+    set others [lsearch -all -inline -exact -not $others $nearest]
+    set tail [list $nearest $end_group]
+  }
   set best_cost ""
-  foreach order [permutations [dict keys $share]] {
+  foreach order [permutations $others] {
+    lappend order {*}$tail
     set cost 0
     lassign [list $x $y] at_x at_y
     foreach group $order {
@@ -364,11 +448,37 @@ for {set chain 0} {$chain <= 16} {incr chain} {
   set launch ""
   foreach group $groups next [lrange $groups 1 end] {
     if {$next eq ""} {
-      lassign [list $port_x $port_y] to_x to_y
+      lassign $end_unit to_x to_y
+      set others [lsearch -all -inline -exact -not [dict get $share $group] $end_unit]
+      if {$group eq $end_group && [info exists entry_unit]} {
+        set others [lsearch -all -inline -exact -not $others $entry_unit]
+        lassign $entry_unit entry_x entry_y
+        set flops [concat [lindex $entry_unit 2] [insertion_order $others $entry_x $entry_y $to_x $to_y] [lindex $end_unit 2]]
+      } else {
+        set flops [concat [insertion_order $others $x $y $to_x $to_y] [lindex $end_unit 2]]
+      }
+    } elseif {$next eq $end_group} {
+      # Into the last group between the closest pair of units, this group's last and that
+      # group's first
+      set pair_cost ""
+      foreach unit [dict get $share $group] {
+        lassign $unit unit_x unit_y
+        foreach other [dict get $share $next] {
+          if {$other eq $end_unit} continue
+          lassign $other other_x other_y
+          set cost [expr {abs($unit_x - $other_x) + abs($unit_y - $other_y)}]
+          if {$pair_cost eq "" || $cost < $pair_cost} {
+            lassign [list $unit $other $cost] exit_unit entry_unit pair_cost
+          }
+        }
+      }
+      lassign $exit_unit to_x to_y
+      set others [lsearch -all -inline -exact -not [dict get $share $group] $exit_unit]
+      set flops [concat [insertion_order $others $x $y $to_x $to_y] [lindex $exit_unit 2]]
     } else {
       lassign [middle [dict get $share $next]] to_x to_y
+      set flops [insertion_order [dict get $share $group] $x $y $to_x $to_y]
     }
-    set flops [insertion_order [dict get $share $group] $x $y $to_x $to_y]
     if {$launch ne ""} {
       lassign [$launch getLocation] latch_x latch_y
       set latch [lockup_latch $block $lockup_master scan_lockup_${chain}_[llength $latches] \
@@ -399,14 +509,15 @@ for {set chain 0} {$chain <= 16} {incr chain} {
     incr length [llength $flops]
     lappend lines [format "  %-12s %5d flops, %s to %s" $group [llength $flops] [[lindex $flops 0] getName] [$launch getName]]
   }
-  set wire [expr {$wire + abs($port_x - $x) + abs($port_y - $y)}]
+  set last_hop [expr {abs($port_x - $x) + abs($port_y - $y)}]
+  set wire [expr {$wire + $last_hop}]
 
   # Chain output through a buffer at the port, in place of the RTL's connection
   scan_port_output $block $buffer_master $out_port $shift_net $chain
 
   set from [expr {$chain < 16 ? "[[$start getInst] getName]/[[$start getMTerm] getName]" : [$start getName]}]
-  puts $report [format "chain %d: %d top flops from %s, %d lockup latches, %.1f um of shift wire, groups %s" $chain $length \
-    $from [llength $latches] [ord::dbu_to_microns $wire] [join $groups ", "]]
+  puts $report [format "chain %d: %d top flops from %s, %d lockup latches, %.1f um of shift wire, groups %s, last hop %.1f um" \
+    $chain $length $from [llength $latches] [ord::dbu_to_microns $wire] [join $groups ", "] [ord::dbu_to_microns $last_hop]]
   puts $report [join $lines \n]
 }
 close $report
