@@ -67,7 +67,20 @@ enter spine C: a lockup latch on the centre or west branch drives about
 while spine C's clock arrives about 100 ps before centre's at SS (chain 10
 -5.3 ps, chain 8 +4.1, chains 9 and 11 +6.3). Putting those latches beside
 the flop they feed, so that the long wire has the whole cycle, or a
-different share of the spine groups is the next step. The margin
-measurement, routing and the top's later stages wait for it. A routing
-trial of run r11's tree (global and detailed routing on 10 threads) was
-still running when this record was written.
+different share of the spine groups is the next step.
+
+Run r11c
+--------
+
+Run r11c is run r11b placed again from its global placement with each
+lockup latch between top groups beside the first flop that it feeds, so
+that the long wire has the whole cycle to the latch's closing edge. Its
+tree at the trial margin of 5 ps: setup -2.7 ps at SS on a functional path
+(u_qr_4 to u_collector/skid_data[4][12], where release 1.0's tree read
+-4.0 ps and routing later gave +37.8), hold +5.0 ps at FF, and 602 hold
+buffers in the database against release 1.0's 5,835. The scan hops into
+spine C no longer show among the worst paths. The top's margin
+measurement on a routed trial, its routing, ECO, slew, balance and hold
+stages and its sign-off are the next steps. A routing trial of run r11's
+tree, the one with the misses above, reached 0 violations in detailed
+routing as this record was written; it was not measured.

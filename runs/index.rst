@@ -139,6 +139,8 @@ gre_top    r11      clock tree      -36.0     .         -9.1       .         .  
                                                                                            10); chain 11 ends 617 um from its port
 gre_top    r11b     clock tree      -5.3      .         +5.0       .         .        chains end at their ports, 33 latches,
                                                                                            hold repair rerun: 743 hold buffers
+gre_top    r11c     clock tree      -2.7      .         +5.0       .         .        latches beside the flop they feed: 602
+                                                                                           hold buffers (release 1.0's tree 5,835)
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Runs main54 rebuild both levels from a clean build folder on the partition

@@ -410,8 +410,7 @@ for {set chain 0} {$chain <= 16} {incr chain} {
   set wire [expr {$chain < 16 ? abs($x - [lindex [pin_xy $start] 0]) + abs($y - [lindex [pin_xy $start] 1]) : 0}]
 
   # Group order: the shortest path from the chain's start through each group's centre to the
-  # group of the chain's last unit. The latch into that group gives its hop half a cycle less
-  # the skew from the later taps, so the group before it is the one nearest it.
+  # group of the chain's last unit, the group before it being the one nearest it.
   set end_unit [lindex $end_units $chain]
   set end_group [expr {$chain < 16 ? [lindex $end_unit 3] : "clk_fab"}]
   unset -nocomplain entry_unit
@@ -480,9 +479,14 @@ for {set chain 0} {$chain <= 16} {incr chain} {
       set flops [insertion_order [dict get $share $group] $x $y $to_x $to_y]
     }
     if {$launch ne ""} {
-      lassign [$launch getLocation] latch_x latch_y
+      # The latch stands beside the first flop that it feeds, so the long wire from
+      # the group left has the whole cycle up to the latch's closing edge and only
+      # the short hop out of the latch has the half cycle (run r11b's latches
+      # beside the launching flop missed setup by 5.3 ps into spine C)
+      set first [lindex $flops 0]
+      lassign [$first getLocation] latch_x latch_y
       set latch [lockup_latch $block $lockup_master scan_lockup_${chain}_[llength $latches] \
-        [[$launch findITerm CLK] getNet] $shift_net [expr {$latch_x + [[$launch getMaster] getWidth]}] $latch_y \
+        [[$launch findITerm CLK] getNet] $shift_net [expr {$latch_x + [[$first getMaster] getWidth]}] $latch_y \
         [clock_branch_stitched $launch]]
       lappend latches $latch
       lappend lines "  lockup [$latch getName] on [clock_branch_stitched $launch]"
