@@ -79,7 +79,11 @@ tree at the trial margin of 5 ps: setup -2.7 ps at SS on a functional path
 (u_qr_4 to u_collector/skid_data[4][12], where release 1.0's tree read
 -4.0 ps and routing later gave +37.8), hold +5.0 ps at FF, and 602 hold
 buffers in the database against release 1.0's 5,835. The scan hops into
-spine C no longer show among the worst paths. The top's margin
+spine C no longer show among the worst paths. On its placed database
+check_top_scan.py passes (33 latches, 0.8% balance), and the gate-level
+shift through all 17 chains passes (make scan-shift-gre_top with run r11's
+partition: 55,507 flops, 65 latches counting the partitions', chains of
+3,452 to 3,478 flops). The top's margin
 measurement on a routed trial, its routing, ECO, slew, balance and hold
 stages and its sign-off are the next steps. A routing trial of run r11's
 tree, the one with the misses above, reached 0 violations in detailed
