@@ -6,6 +6,7 @@
 # HOLD_SDC        constraint set (functional, with scan_en free as in the flow)
 # HOLD_OUT        CSV: endpoint, startpoint, class, slack (ps)
 # HOLD_WINDOW     ps above zero to list (default 60)
+# HOLD_LIBS       further Liberty files of this corner (the top: the partition's view)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set process [dict get {slow SS fast FF} $::env(HOLD_CORNER)]
@@ -16,6 +17,11 @@ foreach vt {L SL R} {
   }
 }
 read_liberty $platform/lib/NLDM/fakeram7_64x28.lib
+if {[info exists ::env(HOLD_LIBS)]} {
+  foreach lib $::env(HOLD_LIBS) {
+    read_liberty $lib
+  }
+}
 read_db $::env(HOLD_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
