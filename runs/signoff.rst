@@ -190,6 +190,8 @@ its own beside the partition's layout on 12        partition's sign-off to 4 cor
 run clean12: sign-off and ``--release`` trial,     8.3 to 11.2 s, 2 of 2
 4 cores of their own; local ``.ci/run`` on 3
 cores of its own
+``--only mutants`` on commit 961a8cd, 4 cores of   8.1 s, 2 of 2, with signoff's note that
+its own beside the top's routing on 11             nothing failed under the row
 =================================================  ===========================================
 
 qr_engine
