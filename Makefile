@@ -102,6 +102,7 @@ eco-qr_engine:
 	$(QR_ENGINE_ECO_FLOW) run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(QR_ENGINE_ECO_FLOW) run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SDC=$(QR_ENGINE_ECO_SDC) HOLD_SLACK_MARGIN=$(QR_ENGINE_ECO_HOLD_MARGIN)
+	openroad -python -exit scripts/check_unrouted.py $(QR_ENGINE_ECO)/5_route.odb
 	$(QR_ENGINE_ECO_FLOW) do-finish do-gds
 
 # The three corners run side by side, each in a session of its own; only the

@@ -9,7 +9,7 @@
 # every late group again on extracted parasitics and moves its tap by whole
 # chain buffers: one added in front of the tap, or the chain buffer that
 # drives the tap removed. It runs in the flow variant balance, from a copy of
-# the routed top and its extracted parasitics, ahead of the ECO stage
+# the slew variant's routed database and its extracted parasitics
 # (flow/eco/extract.tcl), and writes 5_4_eco_grt.odb for
 # flow/eco/route_changed.tcl, which routes only the changed nets with every
 # other wire held.

@@ -67,13 +67,13 @@ gre_top-final:
 	$(GRE_TOP_ORFS) do-finish
 	$(GRE_TOP_ORFS) do-gds
 
-# The routed top's stages run in the order balance, ECO, slew, hold, so that
-# the ECO's repair sees the clock as it stays: the extracted trunk differs from
-# the tree stage's estimate by group (run r11c at FF: A +53 ps, west +43,
-# centre +7; runs/gre_top_r11.rst).
+# Each routed stage ends with scripts/check_unrouted.py, since the detailed router
+# reports no violation for a net that it left bare: an ECO that ran after the
+# balance stage, whose held-wire routing keeps guides only for the nets that it
+# routed, got guides for none of its neighbours' nets and left 5,069 of them
+# without wires at 0 violations (run r11c, runs/gre_top_r11.rst).
 #
-# ECO on the routed top in the flow variant eco, from the balance stage's
-# database: nets named as an instance renamed
+# ECO on the routed top in the flow variant eco: nets named as an instance renamed
 # (flow/eco/net_names.tcl), the last misses repaired against extracted parasitics
 # and the partition's final views (flow/eco/eco.tcl), the changed cells' nets and
 # their neighbours' nets routed again, then the finish stage and GDS.
@@ -81,7 +81,7 @@ gre_top-final:
 # wire held (flow/eco/route_changed.tcl) and checks that the held wires are
 # unchanged; on run main54 it left 61 violations against held wires, so the full
 # router stays the default.
-# The balance, ECO and slew stages each start from the previous stage's
+# The ECO, slew and balance stages each start from the previous stage's
 # 5_route.odb, so their own finish report and GDS (about 12 minutes each) are
 # read by nothing that follows; GRE_TOP_STAGE_FINISH=0 leaves them out (make
 # signoff does), and the hold stage always finishes.
@@ -99,8 +99,8 @@ GRE_TOP_ECO_ROUTE ?= full
 GRE_TOP_ECO_DROUTE_ITER ?= 20
 gre_top-eco:
 	mkdir -p $(GRE_TOP_ECO)
-	cp $(GRE_TOP_BALANCE)/5_route.odb $(GRE_TOP_ECO)/5_3_routed.odb
-	cp $(GRE_TOP_BALANCE)/5_route.sdc $(GRE_TOP_ECO)/5_route.sdc
+	cp $(GRE_TOP_RESULTS)/5_route.odb $(GRE_TOP_ECO)/5_3_routed.odb
+	cp $(GRE_TOP_RESULTS)/5_route.sdc $(GRE_TOP_ECO)/5_route.sdc
 	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/net_names.tcl RUN_LOG_NAME_STEM=5_3_net_names
 	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
@@ -121,6 +121,8 @@ ifeq ($(GRE_TOP_ECO_ROUTE),held)
 	  --released $(GRE_TOP_ECO)/5_4_eco_released.txt --perturb
 endif
 	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/gre_top/mesh_eco.tcl RUN_LOG_NAME_STEM=5_5_mesh
+	openroad -python -exit scripts/check_unrouted.py $(GRE_TOP_ECO)/5_route.odb
+	! openroad -python -exit scripts/check_unrouted.py $(GRE_TOP_ECO)/5_route.odb --perturb
 	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) do-finish,@echo "gre_top-eco: finish and GDS left out")
 	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) do-gds)
 
@@ -147,12 +149,12 @@ gre_top-slew:
 	  --released $(GRE_TOP_SLEW)/5_4_eco_released.txt
 	! openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_SLEW)/5_3_routed.odb $(GRE_TOP_SLEW)/5_route.odb \
 	  --released $(GRE_TOP_SLEW)/5_4_eco_released.txt --perturb
+	openroad -python -exit scripts/check_unrouted.py $(GRE_TOP_SLEW)/5_route.odb
 	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=slew do-finish,@echo "gre_top-slew: finish and GDS left out")
 	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=slew do-gds)
 
 # The late taps' delay chains set again on extracted parasitics, in the flow
-# variant balance, from the routed top (flow/eco/clock_rebalance.tcl, after
-# flow/eco/net_names.tcl): a chain buffer added or
+# variant balance (flow/eco/clock_rebalance.tcl): a chain buffer added or
 # removed where a spine's registers stand far from the mean of all top
 # registers, the changed clock nets routed with every other wire held, the
 # held wires checked, then finish and GDS. On run main4 spine C's registers
@@ -161,9 +163,8 @@ gre_top-slew:
 GRE_TOP_BALANCE = $(GRE_TOP_WORK)/results/asap7/gre_top/balance
 gre_top-balance:
 	mkdir -p $(GRE_TOP_BALANCE)
-	cp $(GRE_TOP_RESULTS)/5_route.odb $(GRE_TOP_BALANCE)/5_3_routed.odb
-	cp $(GRE_TOP_RESULTS)/5_route.sdc $(GRE_TOP_BALANCE)/5_route.sdc
-	$(GRE_TOP_ORFS) FLOW_VARIANT=balance run RUN_SCRIPT=flow/eco/net_names.tcl RUN_LOG_NAME_STEM=5_3_net_names
+	cp $(GRE_TOP_SLEW)/5_route.odb $(GRE_TOP_BALANCE)/5_3_routed.odb
+	cp $(GRE_TOP_SLEW)/5_route.sdc $(GRE_TOP_BALANCE)/5_route.sdc
 	$(GRE_TOP_ORFS) FLOW_VARIANT=balance run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(GRE_TOP_ORFS) FLOW_VARIANT=balance run RUN_SCRIPT=flow/eco/clock_rebalance.tcl RUN_LOG_NAME_STEM=5_4_rebalance \
 	  ECO_SDC=$(GRE_TOP_SDC)
@@ -178,20 +179,21 @@ gre_top-balance:
 	  --released $(GRE_TOP_BALANCE)/5_4_eco_released.txt
 	! openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_BALANCE)/5_3_routed.odb $(GRE_TOP_BALANCE)/5_route.odb \
 	  --released $(GRE_TOP_BALANCE)/5_4_eco_released.txt --perturb
+	openroad -python -exit scripts/check_unrouted.py $(GRE_TOP_BALANCE)/5_route.odb
 	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=balance do-finish,@echo "gre_top-balance: finish and GDS left out")
 	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=balance do-gds)
 
-# Hold misses left by the slew stage, in the flow variant hold: the ECO
+# Hold misses left by the balance stage, in the flow variant hold: the ECO
 # stage's repair (flow/eco/eco.tcl, repair only where something misses) on
-# the slew variant's routed database, its changed nets routed with every
+# the balance variant's routed database, its changed nets routed with every
 # other wire held (flow/eco/route_changed.tcl), the held wires checked, then
 # finish and GDS. On run main4 the slew stage had left one hold miss at FF
 # (-2.5 ps, cross_data[33] to spine_data[0][161]).
 GRE_TOP_HOLD = $(GRE_TOP_WORK)/results/asap7/gre_top/hold
 gre_top-hold:
 	mkdir -p $(GRE_TOP_HOLD)
-	cp $(GRE_TOP_SLEW)/5_route.odb $(GRE_TOP_HOLD)/5_3_routed.odb
-	cp $(GRE_TOP_SLEW)/5_route.sdc $(GRE_TOP_HOLD)/5_route.sdc
+	cp $(GRE_TOP_BALANCE)/5_route.odb $(GRE_TOP_HOLD)/5_3_routed.odb
+	cp $(GRE_TOP_BALANCE)/5_route.sdc $(GRE_TOP_HOLD)/5_route.sdc
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(GRE_TOP_ECO_SETUP_MARGIN) \
@@ -207,6 +209,7 @@ gre_top-hold:
 	  --released $(GRE_TOP_HOLD)/5_4_eco_released.txt
 	! openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_HOLD)/5_3_routed.odb $(GRE_TOP_HOLD)/5_route.odb \
 	  --released $(GRE_TOP_HOLD)/5_4_eco_released.txt --perturb
+	openroad -python -exit scripts/check_unrouted.py $(GRE_TOP_HOLD)/5_route.odb
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold do-finish
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold do-gds
 
