@@ -88,3 +88,88 @@ measurement on a routed trial, its routing, ECO, slew, balance and hold
 stages and its sign-off are the next steps. A routing trial of run r11's
 tree, the one with the misses above, reached 0 violations in detailed
 routing as this record was written; it was not measured.
+
+Routing
+-------
+
+Run r11c's tree went on through the top flow of commit 6e76d05, whose
+configuration now holds the tree's 5 ps margin (``make gre_top-route``, 10
+threads). Global routing ended with no overflow (6.48% of the resources,
+M6 6.1%, M7 0.7%); its repair took setup from -38.8 ps to met (62 cells
+resized, 4 buffers) and inserted 48 hold buffers, leaving +5.0 ps on
+global-route parasitics. Detailed routing went 14,065, 3,352, 2,476, 349,
+78, 27, 22, 22, 1, 1, 1, 0 in 49 minutes.
+
+Margins on the routed top
+-------------------------
+
+As for the partition, we timed the routed top (the ECO variant's
+5_3_routed.odb, its nets renamed) with scripts/hold_slack.tcl twice at each
+corner, with placement parasitics as the tree stage sees them and with the
+flow's extraction (flow/eco/extract.tcl), each with the partition's view of
+that corner, and compared them with scripts/hold_margin.py over the
+endpoints within 20 ps of the limit at extraction:
+
+==============================  =========  ======  =====  =====  =====  =====  ===========
+Placement estimate less         Endpoints  Median  p90    p95    p99    Max    Margin for
+extraction                                   (ps)                                50 left
+==============================  =========  ======  =====  =====  =====  =====  ===========
+FF, scan hops                   2,297      +0.4    +2.5   +3.5   +5.6   +7.9   4.6
+FF, functional paths            239        +27.6   +39.6  +41.2  +44.4  +56.7  37.7
+SS, functional paths            33         +35.5   +37.6  +37.9  +40.4  +40.4  .
+==============================  =========  ======  =====  =====  =====  =====  ===========
+
+The 5 ps margin holds for the scan hops, which stay inside one clock
+group. The functional paths are another matter: at extraction 65
+register paths, 32 input-port paths and one scan hop missed hold at FF
+(worst -38.9 ps, u_sorter's entry registers fed from u_collector) and 14
+input-port paths at SS (worst -25.2 ps), where the estimate had put every
+register path above the margin. The cause is the clock trunk. The mean
+clock arrival of each group's registers, placement estimate against
+extraction of the same database:
+
+================  =========  ===============  ===============
+Group             Registers  FF: estimate,    SS: estimate,
+                             extracted (ps)   extracted (ps)
+================  =========  ===============  ===============
+centre            1,829      374.5, 381.5     674.2, 682.0
+west              1,726      368.6, 411.6     650.1, 699.5
+spine A           515        371.7, 425.0     648.5, 711.7
+spine B           166        371.3, 398.5     665.2, 693.0
+spine C           152        376.1, 383.0     641.2, 640.8
+spine D           361        368.9, 404.4     648.3, 686.9
+================  =========  ===============  ===============
+
+The estimate has the groups within 8 ps of each other at FF; extraction
+spreads them over 44 ps, the groups at the end of the longest trunk
+branches (west, A) latest. On paths from the centre group into the west
+group the estimate has the capturing clock 6 ps early; routed, it is 30 ps
+late. No single wire setting of the estimate reproduces the
+pattern (clock wires as M4: the groups within 12 ps; the platform's
+default: spine C 67 ps after centre, where extraction has it 1.5 ps
+after), so the groups are not balanced better at the tree stage by a
+different layer; they can be balanced only on a routed trunk.
+
+The balance stage (flow/eco/clock_rebalance.tcl) does that with whole
+chain buffers, but runs after the ECO stage, so that the ECO repairs hold
+against taps that the balance stage may then move. A first ECO on this
+database, in that order, found 138 endpoints under its 5 ps margin and
+inserted 202 hold buffers; we stopped it during its routing and tried the
+balance stage first (commit 0772b06). On this database the balance stage
+moved spine C alone, by one buffer (it stood 49.1 ps before the mean at
+SS); the centre group, 17.5 ps before the mean at FF but 7.9 at SS, stays,
+since one buffer (12.7 ps FF, 23.8 SS) gains less than half a buffer at the
+worse corner. The ECO after it found 144 endpoints and inserted 208 hold
+buffers, so the order gained nothing here, and its routing ended at 0
+violations with 5,069 of its 5,542 released nets left without wires: the
+balance stage's held-wire routing (flow/eco/route_changed.tcl) keeps guides
+only for the nets that it routes (2 of 31,733 in its database), and the
+ECO's router routes only nets with guides and counts a bare net as no
+violation. The slew stage after it found them, since its held-wire routing
+had 5,088 nets to route and did not converge (448, 1,108 and 2,517
+violations in three attempts), and we stopped it. The stages are back in
+the order ECO, slew, balance, hold (commit fecee8d), and every routed stage
+of both levels now ends with scripts/check_unrouted.py, which fails on that
+ECO's database (5,069 of 31,856 nets without wires) and on a perturbed copy
+of any database, and passes on run r11c's routed database and on release
+1.0's and run r11's final ones.
