@@ -185,11 +185,16 @@ gre_top-balance:
 
 # Hold misses left by the balance stage, in the flow variant hold: the ECO
 # stage's repair (flow/eco/eco.tcl, repair only where something misses) on
-# the balance variant's routed database, its changed nets routed with every
-# other wire held (flow/eco/route_changed.tcl), the held wires checked, then
+# the balance variant's routed database, routed as in the ECO stage, then
 # finish and GDS. On run main4 the slew stage had left one hold miss at FF
 # (-2.5 ps, cross_data[33] to spine_data[0][161]).
 GRE_TOP_HOLD = $(GRE_TOP_WORK)/results/asap7/gre_top/hold
+# GRE_TOP_HOLD_ROUTE=held routes the changed nets alone with every other wire
+# held, as on run main4 (5 hold buffers). On run r11c the stage changed 90
+# cells after the balance stage moved spine C, and the held routing left 3 of
+# its nets without wires and 2 held wires altered (check_eco_wires.py FAIL), so
+# the full router of the ECO stage is the default.
+GRE_TOP_HOLD_ROUTE ?= full
 gre_top-hold:
 	mkdir -p $(GRE_TOP_HOLD)
 	cp $(GRE_TOP_BALANCE)/5_route.odb $(GRE_TOP_HOLD)/5_3_routed.odb
@@ -197,7 +202,9 @@ gre_top-hold:
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(GRE_TOP_ECO_SETUP_MARGIN) \
-	  ECO_ROUTE_CHANGED=1 ECO_REPAIR_ON_MISS=1
+	  ECO_ROUTE_CHANGED=$(if $(filter held,$(GRE_TOP_HOLD_ROUTE)),1,0) ECO_REPAIR_ON_MISS=1 \
+	  ECO_DROUTE_END_ITER=$(GRE_TOP_ECO_DROUTE_ITER)
+ifeq ($(GRE_TOP_HOLD_ROUTE),held)
 	rm -f $(GRE_TOP_HOLD)/5_4_eco_released.txt $(GRE_TOP_HOLD)/5_4_eco_release.odb
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
 	  || $(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_2 \
@@ -209,6 +216,7 @@ gre_top-hold:
 	  --released $(GRE_TOP_HOLD)/5_4_eco_released.txt
 	! openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_HOLD)/5_3_routed.odb $(GRE_TOP_HOLD)/5_route.odb \
 	  --released $(GRE_TOP_HOLD)/5_4_eco_released.txt --perturb
+endif
 	openroad -python -exit scripts/check_unrouted.py $(GRE_TOP_HOLD)/5_route.odb
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold do-finish
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold do-gds
