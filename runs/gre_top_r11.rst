@@ -173,3 +173,43 @@ of both levels now ends with scripts/check_unrouted.py, which fails on that
 ECO's database (5,069 of 31,856 nets without wires) and on a perturbed copy
 of any database, and passes on run r11c's routed database and on release
 1.0's and run r11's final ones.
+
+ECO, slew and balance stages
+----------------------------
+
+With the stages in the order ECO, slew, balance, hold (10 threads each):
+
+* ECO (38 min): setup -39.3 ps and hold -38.9 ps at extraction before
+  repair; 8 slew misses buffered, setup repaired by resizing, and 138
+  endpoints under the 5 ps hold margin took 202 hold buffers by the
+  repair's count, 228 in the database. 293 cells changed, 5,524 nets
+  routed again by the full router: 10,641, 1,564, 977, 280, 88, 14, 3, 3,
+  0 violations. check_unrouted.py: every net has a wire.
+* slew (7 min): 6 long hops whose driver the ECO's repair had given a
+  BUFx2 beside it were upsized instead (slew_split.tcl), and 5 clock leaf
+  nets with a register clock pin over 60 ps at SS were split by a twin
+  driver; 26 nets routed with every other wire held, 0 violations in 251
+  s.
+* balance (3 min): spine C one chain buffer later (it stood 50.8 ps before
+  the mean at SS), the other groups as they were; 2 nets routed, 0
+  violations.
+* hold, first try: the balance stage's move of spine C left hold at -22.0
+  ps at FF on 67 endpoints; the repair changed 90 cells, and the held-wire
+  routing of flow/eco/route_changed.tcl (as on run main4) ended at 0
+  violations in its second pass with 3 changed nets left without wires and
+  2 held wires altered, which check_eco_wires.py failed. The hold stage
+  now routes with the ECO stage's full router (commit a13c8ec;
+  GRE_TOP_HOLD_ROUTE=held keeps the held routing), and flow/eco/eco.tcl
+  routes the whole top globally again when a net to route has no guides,
+  as the balance stage's database gives none to the nets it held (2,007
+  of the 2,182 nets to route here).
+* hold (44 min): the same repair, 90 hold buffers in the database (the
+  repair's count: 7), 2,182 nets routed by the full router: 6,839, 400,
+  225, 21, 2, 2, then 1 from the seventh pass to the twentieth, a short on
+  M2 between u_collector/_1533_ and u_collector/net12803. The flow wrote
+  its database with that marker: eco.tcl stops the router after
+  ECO_DROUTE_END_ITER passes and checks nothing after it. The new step
+  flow/eco/droute_markers.tcl, after eco.tcl's routing in the ECO and
+  hold stages, takes the wires of every net in a marker, keeps guides
+  around their old shapes and routes them again with every other wire in
+  place, at most three times, and fails the stage if markers remain.

@@ -141,6 +141,11 @@ gre_top    r11b     clock tree      -5.3      .         +5.0       .         .  
                                                                                            hold repair rerun: 743 hold buffers
 gre_top    r11c     clock tree      -2.7      .         +5.0       .         .        latches beside the flop they feed: 602
                                                                                            hold buffers (release 1.0's tree 5,835)
+gre_top    r11c     detailed route  .         .         -38.9 FF   0         0        48 hold buffers at global route; clock
+                                                                                      groups 44 ps apart at extraction (8 est.)
+gre_top    r11c     ECO, slew,      met       0         -22.0 FF   .         0        228 ECO hold buffers (138 endpoints);
+                    balance                                                           spine C +1 buffer; balance-first trial
+                                                                                      left 5,069 nets bare at 0 violations
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Runs main54 rebuild both levels from a clean build folder on the partition

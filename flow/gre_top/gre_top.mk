@@ -107,6 +107,9 @@ gre_top-eco:
 	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(GRE_TOP_ECO_SETUP_MARGIN) \
 	  ECO_ROUTE_CHANGED=$(if $(filter held,$(GRE_TOP_ECO_ROUTE)),1,0) ECO_REPAIR_ON_MISS=1 \
 	  ECO_DROUTE_END_ITER=$(GRE_TOP_ECO_DROUTE_ITER)
+ifneq ($(GRE_TOP_ECO_ROUTE),held)
+	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/droute_markers.tcl RUN_LOG_NAME_STEM=5_4_droute_markers
+endif
 ifeq ($(GRE_TOP_ECO_ROUTE),held)
 	rm -f $(GRE_TOP_ECO)/5_4_eco_released.txt $(GRE_TOP_ECO)/5_4_eco_release.odb
 	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
@@ -204,6 +207,9 @@ gre_top-hold:
 	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(GRE_TOP_ECO_SETUP_MARGIN) \
 	  ECO_ROUTE_CHANGED=$(if $(filter held,$(GRE_TOP_HOLD_ROUTE)),1,0) ECO_REPAIR_ON_MISS=1 \
 	  ECO_DROUTE_END_ITER=$(GRE_TOP_ECO_DROUTE_ITER)
+ifneq ($(GRE_TOP_HOLD_ROUTE),held)
+	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/droute_markers.tcl RUN_LOG_NAME_STEM=5_4_droute_markers
+endif
 ifeq ($(GRE_TOP_HOLD_ROUTE),held)
 	rm -f $(GRE_TOP_HOLD)/5_4_eco_released.txt $(GRE_TOP_HOLD)/5_4_eco_release.odb
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
