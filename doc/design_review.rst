@@ -380,7 +380,10 @@ for none, and the test or run that covers it.
      - Partition: 491 predicted from the trial's tree before repair at 5
        ps, about 575 with the trial's own calibration; run r11 has 798, the input ports' cells giving 10.2 ps each where 14.5 were counted
        (runs/qr_engine_r11.rst, "Predicted hold cells" and "Hold
-       account"). Top: not yet built.
+       account"). Top (run r11c, runs/gre_top_r11.rst): 602 at the tree
+       stage at the 5 ps margin, where the top's flops were not counted
+       ahead of the tree; 968 on the final database against release
+       1.0's 5,956, the ECO and hold stages adding 318.
    * - DR-20
      - Moving the ungated registers to the gated depth shifts their port
        and internal paths against fixed budgets.
@@ -391,8 +394,9 @@ for none, and the test or run that covers it.
        group goes negative, but the groups lag the gated mean by only 4 to
        6 ps at FF, since the 30 ps of the account was the derate's early
        and late split. The tree stage's own measurement keeps the tree
-       builder's chain (one buffer is 14.5 ps). Flat timing of release 1.1:
-       not yet run.
+       builder's chain (one buffer is 14.5 ps). Flat timing of release 1.1
+       (partition run r11, top run r11c): see runs/gre_top_r11.rst, "Flat
+       timing".
    * - DR-21
      - The SRAM clock offset is bounded by read hold, and a tap above the
        lane's gate would leave the SRAMs ungated.
@@ -413,7 +417,14 @@ for none, and the test or run that covers it.
        inserts about 50 cells at most.
      - The margin table on run trial (runs/qr_engine_r11.rst, "Margins"):
        5 ps at the tree and global route, 2 ps at the ECO; run r11's ECO
-       inserted 29 hold cells. Top: not yet measured.
+       inserted 29 hold cells. Top: measured on run r11c's routed
+       database (runs/gre_top_r11.rst, "Margins on the routed top"): 4.6
+       ps covers the scan hops, but the functional paths read 27.6 ps
+       (median) worse at extraction, since the extracted trunk spreads the
+       clock groups over 44 ps where the estimate has 8. The routed ECO
+       inserted 228 hold cells and the hold stage 90, against the aim of
+       about 50; the group spread can be set only on a routed trunk, which
+       the balance stage does in whole chain buffers.
    * - DR-23
      - Hops between clock branches fail hold on the branches' whole
        non-common clock path.
@@ -422,5 +433,8 @@ for none, and the test or run that covers it.
        shift simulation in the release's pass criteria.
      - Partition: check_floorplan's lockup check and the shift simulation
        (run r11: chains of 3,182 and 3,156 flops pass, perturbed copies fail); top: check_top_scan.py and the shift simulation on a
-       placed top (commit be14c5f), not yet on a routed one.
+       placed top (commit be14c5f), and on run r11c's routed top: 16
+       clk_core chains of 3,452 to 3,478 flops (0.8%), every branch
+       change latched, the shift through all 17 chains passing and every
+       perturbed copy failing.
 

@@ -213,3 +213,32 @@ With the stages in the order ECO, slew, balance, hold (10 threads each):
   hold stages, takes the wires of every net in a marker, keeps guides
   around their old shapes and routes them again with every other wire in
   place, at most three times, and fails the stage if markers remain.
+* hold, markers: flow/eco/droute_markers.tcl on the hold variant's
+  database routed the two nets of the short again: 16 violations after the
+  router's first pass, 0 after its second (25 min, nearly all in the
+  first pass over the whole die); check_unrouted.py passes, then finish
+  and GDS.
+
+Hold buffers
+------------
+
+scripts/top_hold_account.py on the hold variant's final database, each
+buffer counted in the first stage whose database holds it and by what its
+chain feeds (release 1.0's top, run clean12, for comparison):
+
+==============  ======  ============  =====  ====  ==========  ====================
+Class           Tree    Global route  ECO    Hold  Run r11c    Release 1.0
+==============  ======  ============  =====  ====  ==========  ====================
+scan (SI)       81      46            27     30    184         4,555
+logic           150     1             178    51    380         600
+port inputs     264     0             1      0     265         480
+register (D)    107     1             21     9     138         321
+partition pin   0       0             1      0     1           0
+all             602     48            228    90    968         5,956
+==============  ======  ============  =====  ====  ==========  ====================
+
+The slew and balance stages inserted none. The count is within the
+target of 2,000, on a database that is not yet signed off (below). The
+tree's 602 were not predicted before the run, as the target asked; the
+ECO and hold stages' 318 come from the clock groups' spread at extraction
+(above) and the balance stage's move of spine C.

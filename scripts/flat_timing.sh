@@ -112,3 +112,15 @@ for corner in $corners; do
   echo "flat_timing: $corner in $((SECONDS - start)) s"
   grep "^flat_timing: .* worst" "$out/flat_$corner.log" | sed 's/^flat_timing: /  /'
 done
+
+# Verdict: every group's endpoints met at every corner run
+misses=$(for corner in $corners; do
+  awk -F, -v corner="$corner" 'NR > 1 && $5 > 0 { printf "%s %s %s %s ps, %s endpoints\n", corner, $1, $2, $3, $5 }' \
+    "$out/clocks_$corner.csv"
+done)
+if [ -n "$misses" ]; then
+  echo "flat_timing: FAIL"
+  echo "$misses" | sed 's/^/  /'
+  exit 1
+fi
+echo "flat_timing: PASS"
