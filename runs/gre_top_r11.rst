@@ -242,3 +242,61 @@ target of 2,000, on a database that is not yet signed off (below). The
 tree's 602 were not predicted before the run, as the target asked; the
 ECO and hold stages' 318 come from the clock groups' spread at extraction
 (above) and the balance stage's move of spine C.
+
+Sign-off
+--------
+
+``signoff run signoff/gre_top.toml -j 11 --record`` (signoff 1.6d) on the
+hold variant, in a clone of commit 42d6869 whose build folder links
+build/qr_engine/main to run r11 and build/gre_top/main to run r11c, 11
+cores beside flat timing. Of the checks, two failed:
+
+* electrical: one pin over the slew limit at every corner,
+  wire11361/A at 349.3 ps at SS against 320, on cross_data[39], whose
+  INVx4 driver feeds a repeater 190 um away; the slew stage had not
+  listed it, so the hold stage's rerouting lengthened it;
+* slack: setup -0.27 ps at SS on one of 10,679 endpoints,
+  u_collector/insert_record[10] to u_sorter/entry[0][380], through two
+  hold buffers (u_sorter/hold12617 from the ECO, hold12750 from the hold
+  stage) on a net that also feeds the sorter's compare logic.
+
+Hold met at SS and FF in both modes, port skew and clock slew passed
+(clocks 16 of 16), and so did LVS, IR drop, power, routing, equivalence,
+structure, coverage, bench, gate simulation and mutants; DRC: see the
+verdict below. The figures stay in the run's report.json; runs/signoff.csv
+keeps release 1.0's signed-off top.
+
+A trial repair (variant touch, not in the flow): the ECO stage's repair
+where something misses, on the hold variant, changed 8 cells (one buffer
+for the slew pin, 4 VT swaps for setup), routed held, then finish and GDS.
+``signoff run --only slack,electrical,clocks`` on it: electrical and
+clocks pass, setup still misses by 0.67 ps at SS on another endpoint from
+the same register (u_sorter/entry[0][329]). Its held routing altered 24
+held nets: the full global route that eco.tcl falls back to when a net
+has no guides takes the wires of some routed nets (27 here), which
+check_eco_wires.py then reports. The repair of that register's fanout
+(the hold buffers sit on the net that feeds both the hold-critical and
+the setup-critical endpoints) is the next step.
+
+Flat timing
+-----------
+
+scripts/flat_timing.sh on run r11's partition and run r11c's hold variant
+(both extracted, 4 cores):
+
+======  ========  =======  =============  ==========================
+Corner  Group     Check    Worst (ps)     Misses
+======  ========  =======  =============  ==========================
+SS      clk_core  setup    -25.4          33 of 113,260 endpoints
+SS      clk_core  hold     +21.7          0
+FF      clk_core  hold     +2.9           0
+SS      clk_fab   setup    +705.1         0
+======  ========  =======  =============  ==========================
+
+The 33 misses run from input port res_ready to u_res_tx's out_record
+registers, through four hold buffers that the ECO stage put on the
+res_ready path (118 ps at SS) to meet its hold at extraction (input-port
+hold read -25.2 ps at worst at SS before the ECO): the out_record registers sit on spine A, whose
+clock arrives 53 ps later at FF and 63 ps later at SS than the tree
+stage's estimate. The script printed these slacks and exited 0, as it did
+on every run before; it now fails when any group misses (commit a7f9283).
