@@ -89,6 +89,27 @@ stages and its sign-off are the next steps. A routing trial of run r11's
 tree, the one with the misses above, reached 0 violations in detailed
 routing as this record was written; it was not measured.
 
+Clock record at the tree
+------------------------
+
+``make gre_top-clock-record`` on run r11c's tree (placement parasitics,
+the platform's clock wire setting) gives each partition's registers
+against the mean of the top's registers, with the insertion delays of run
+r11's slow and fast views, from which the tree stage's clock_balance.tcl
+set the early and late chains:
+
+==========================  ===========  ===========
+Partitions                  SS (ps)      FF (ps)
+==========================  ===========  ===========
+u_qr_0, u_qr_1 (spine A)    +10.9/+11.3  +34.0/+34.4
+u_qr_2, u_qr_3 (spine B)    -51.8/-51.4  -20.9/-20.5
+u_qr_4, u_qr_5 (spine C)    +3.9/+4.7    +30.0/+30.7
+u_qr_6, u_qr_7 (spine D)    +8.0/+9.1    +31.8/+32.8
+==========================  ===========  ===========
+
+The port registers lie -15.7 to +29.2 ps (SS) and -16.5 to +39.9 ps (FF)
+from the mean, within the bound of 47 ps.
+
 Routing
 -------
 

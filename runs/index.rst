@@ -146,6 +146,15 @@ gre_top    r11c     detailed route  .         .         -38.9 FF   0         0  
 gre_top    r11c     ECO, slew,      met       0         -22.0 FF   .         0        228 ECO hold buffers (138 endpoints);
                     balance                                                           spine C +1 buffer; balance-first trial
                                                                                       left 5,069 nets bare at 0 violations
+gre_top    r11c     hold stage      -0.3      -0.3      >= 0       .         0        90 hold buffers, full router; 968 in all
+                                                                                      (release 1.0: 5,956); one M2 short routed
+                                                                                      again by droute_markers.tcl
+gre_top    r11c     hold, signoff   -0.3      -0.3      >= 0       .         .        FAIL: 1 slew pin (349 ps), setup -0.27
+                                                                                      ps on one endpoint (runs/gre_top_r11.rst)
+flat       r11c     both levels     -25.4     -675.4    +2.9       .         .        r11 and r11c extracted: 33 res_ready
+                                                                                      endpoints miss at SS; FF hold +2.9
+gre_top    touch    trial repair    -0.7      .         .          .         .        r11c's hold variant + 8 cells: slew pin
+                                                                                      gone, --only slack,electrical,clocks
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Runs main54 rebuild both levels from a clean build folder on the partition
