@@ -281,11 +281,25 @@ cores beside flat timing. Of the checks, two failed:
   hold buffers (u_sorter/hold12617 from the ECO, hold12750 from the hold
   stage) on a net that also feeds the sorter's compare logic.
 
-Hold met at SS and FF in both modes, port skew and clock slew passed
-(clocks 16 of 16), and so did LVS, IR drop, power, routing, equivalence,
-structure, coverage, bench, gate simulation and mutants; DRC: see the
-verdict below. The figures stay in the run's report.json; runs/signoff.csv
-keeps release 1.0's signed-off top.
+The verdict: **SIGNOFF FAIL gre_top (not signed off): 27 passed; failed:
+slack, electrical; not applicable: frozen, antenna, rebuilt, faults,
+record** (52 min; DRC 3,126 s on 549 of 2,745 windows). Hold met at SS and
+FF in both modes, port skew and clock slew passed (clocks 16 of 16), and
+so did DRC, LVS, IR drop, power, routing, equivalence, structure, levels,
+goals, coverage, bench, gate simulation and mutants. Its figures against
+release 1.0's signed-off top (runs/signoff.csv, which keeps release 1.0's
+top rows; this run's stay in its report.json):
+
+================  ============  =============
+Figure            Run r11c      Release 1.0
+================  ============  =============
+cell_area_um2     4,484.3       4,845.0
+power_mw          376.01        378.12
+setup_slack_ns    -0.000274     +0.037836
+hold_slack_ns     +0.004154     +0.005687
+timed_endpoints   21,568        21,502
+wire_length_um    456,601       460,020
+================  ============  =============
 
 A trial repair (variant touch, not in the flow): the ECO stage's repair
 where something misses, on the hold variant, changed 8 cells (one buffer
