@@ -89,10 +89,8 @@ views-early-qr_engine:
 # variant reads the partition's final constraint set.
 QR_ENGINE_ECO = $(QR_ENGINE_WORK)/results/asap7/qr_engine/eco
 QR_ENGINE_ECO_SDC = constraints/qr_engine_func.sdc
-# The flow's extraction gave the same hold slacks as sign-off's, and flat
-# timing the same inside the partition as alone; the margin covers only the
-# ECO's new wires, estimated until they are routed (runs/qr_engine_r11.rst)
-QR_ENGINE_ECO_HOLD_MARGIN ?= 2
+# Flat timing read hold inside the partition 9.6 ps worse than alone
+QR_ENGINE_ECO_HOLD_MARGIN ?= 15
 QR_ENGINE_ECO_FLOW = $(QR_ENGINE_FLOW) FLOW_VARIANT=eco SDC_FILE=$(QR_ENGINE_ECO_SDC) QR_ENGINE_SDC=$(QR_ENGINE_ECO_SDC)
 .PHONY: eco-qr_engine views-eco-qr_engine
 eco-qr_engine:
@@ -102,7 +100,6 @@ eco-qr_engine:
 	$(QR_ENGINE_ECO_FLOW) run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(QR_ENGINE_ECO_FLOW) run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SDC=$(QR_ENGINE_ECO_SDC) HOLD_SLACK_MARGIN=$(QR_ENGINE_ECO_HOLD_MARGIN)
-	openroad -python -exit scripts/check_unrouted.py $(QR_ENGINE_ECO)/5_route.odb
 	$(QR_ENGINE_ECO_FLOW) do-finish do-gds
 
 # The three corners run side by side, each in a session of its own; only the

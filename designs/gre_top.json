@@ -27,6 +27,8 @@
       "+test=sigma +seed=3",
       "+test=slots +seed=4",
       "+test=backpressure +seed=5",
+      "+test=bankwait +seed=12",
+      "+test=bankwait_stall +seed=13",
       "+test=registers +seed=6",
       "+test=malformed +seed=7",
       "+test=reset_core +seed=8",

@@ -280,6 +280,17 @@ def slots():
     return case
 
 
+def bankwait():
+    case = Case("bankwait", "Slot 10 with one 8-layer group and lastg set, slot 11's first K = 1 group, "
+                "slot 12 with one K = 1 group while slot 10 still holds its bank, then slot 11's last "
+                "K = 1 group: slot 12's header waits for a bank and no slot closes as incomplete, shift 5.",
+                seed=808)
+    for layers, gid, slot, lastg in ((8, 1, 10, True), (1, 2, 11, False), (1, 3, 12, True), (1, 4, 11, True)):
+        columns = case.channel(layers)
+        case.group(columns, case.noise_for(columns, 10.0), gid, slot, lastg=lastg)
+    return case
+
+
 def shiftwrite():
     case = Case("shiftwrite", "Four 8-layer groups at shift 5, then SHIFT = 3 while they are in flight, "
                 "then the same four channels and four more at shift 3, all in slot 40.", seed=606)
@@ -360,7 +371,7 @@ The cycle figure below is an estimate (a partition group taken as
 def main():
     os.makedirs(CASES, exist_ok=True)
     rows = []
-    for builder in (workload, layers, sigma, malformed, slots, shiftwrite, squares):
+    for builder in (workload, layers, sigma, malformed, slots, bankwait, shiftwrite, squares):
         case = builder()
         case.write()
         beats, groups, lists, records, cycles = case.summary()

@@ -81,10 +81,12 @@ module dispatcher (
   assign bank_ok = (|match) | !(&held);
   assign bank = (|match) ? !match[0] : held[0];
 
-  // Third slot
+  // Third slot: only a header that opens a slot while both banks hold open slots closes the
+  // older of them; a bank that holds a closed slot is not open, and a header that finds no free
+  // bank otherwise waits for one
   assign open_unseen = held & ~lastg_seen;
-  assign close_bank = (&open_unseen) ? older : open_unseen[1];
-  assign force_close = beat_valid & beat_header & !bank_ok & (|open_unseen) & !closed_for_header;
+  assign close_bank = older;
+  assign force_close = beat_valid & beat_header & opening & (&open_unseen) & !closed_for_header;
 
   // Round robin among free partitions
   always_comb begin

@@ -135,78 +135,22 @@ check layers [expr {$high_wires == 0}] "$high_wires supply shapes above $::env(M
 # Scan: two chains from scan_in to scan_out, through every scan flop, within 10%
 set others 0
 set scan_flops 0
-set lockups {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     incr scan_flops
-  } elseif {[string match DLL* $master]} {
-    lappend lockups $inst
-  } elseif {[regexp {^(DFF|DHL|SDFL)} $master]} {
+  } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
     incr others
   }
 }
-check scan [expr {$others == 0}] "$scan_flops scan flops, [llength $lockups] lockup latches, $others flops without scan"
+check scan [expr {$others == 0}] "$scan_flops scan flops, $others flops without scan"
 
-# Clock branch of a register: the clock gate output or clock port behind its clock pin
-proc clock_branch {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [[[$driver findITerm GCLK] getNet] getName]
-    }
-    if {![regexp {^(BUF|HB)} $master]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return "none"
-}
-
-# A perturbed copy: one lockup latch bypassed, another clocked from the capturing branch
-if {[info exists ::env(CHECK_PERTURB)]} {
-  check lockups [expr {[llength $lockups] >= 2}] "[llength $lockups] lockup latches to perturb, at least 2 needed"
-}
-if {[info exists ::env(CHECK_PERTURB)] && [llength $lockups] >= 2} {
-  set by_name [lsort -index 0 [lmap latch $lockups {list [$latch getName] $latch}]]
-  lassign [lmap entry $by_name {lindex $entry 1}] bypassed reclocked
-  foreach iterm [[[$bypassed findITerm Q] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect [[$bypassed findITerm D] getNet]
-    }
-  }
-  foreach iterm [[[$reclocked findITerm Q] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      [$reclocked findITerm CLK] disconnect
-      [$reclocked findITerm CLK] connect [[[$iterm getInst] findITerm CLK] getNet]
-    }
-  }
-  puts "Perturbed: [$bypassed getName] bypassed, [$reclocked getName] clocked from the capturing branch"
-}
-
-# The next scan inputs or scan_out behind a net, through buffers, inverters
-# and lockup latches (D to Q), each with the latches passed on the way
-proc scan_successors {net {latches {}}} {
+# The next scan input or scan_out behind a net, through buffers and inverters
+proc scan_successors {net} {
   set found {}
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
-      lappend found [list [$bterm getName] $latches]
+      lappend found [$bterm getName]
     }
   }
   foreach iterm [$net getITerms] {
@@ -215,18 +159,12 @@ proc scan_successors {net {latches {}}} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDFH* $master] && $pin eq "SI"} {
-      lappend found [list $inst $latches]
-    } elseif {[regexp {^(BUF|INV|HB)} $master] || ([string match DLL* $master] && $pin eq "D")} {
-      if {[string match DLL* $master]} {
-        set passed [concat $latches [list $inst]]
-      } else {
-        set passed $latches
-      }
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[scan_successors [$output getNet] $passed]
+          lappend found {*}[scan_successors [$output getNet]]
         }
       }
     }
@@ -234,49 +172,22 @@ proc scan_successors {net {latches {}}} {
   return $found
 }
 
-# Walk each chain; every change of clock branch needs one lockup latch clocked
-# by the branch it leaves, and a hop within a branch needs none
 set lengths {}
 set on_chain 0
-set changes 0
-set latched {}
-set bad_hops {}
 foreach chain {0 1} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
   set end ""
-  set branch ""
-  set sequence {}
   while {$length <= $scan_flops} {
     set next [scan_successors $net]
     if {[llength $next] != 1} {
       set end "broken after $length flops ([llength $next] successors)"
       break
     }
-    lassign [lindex $next 0] next latches
-    lappend latched {*}$latches
-    if {[string match scan_out* $next]} {
-      set next_branch ""
-    } else {
-      set next_branch [clock_branch [$next findITerm CLK]]
-    }
-    set latch_branches [lmap latch $latches {clock_branch [$latch findITerm CLK]}]
-    if {$branch ne "" && $next_branch ne "" && $next_branch ne $branch} {
-      incr changes
-      set hop_ok [expr {$latch_branches eq [list $branch]}]
-    } else {
-      set hop_ok [expr {[llength $latches] == 0}]
-    }
-    if {!$hop_ok} {
-      lappend bad_hops "chain $chain after $length flops: $branch to $next_branch through latches on {$latch_branches}"
-    }
+    set next [lindex $next 0]
     if {[string match scan_out* $next]} {
       set end $next
       break
-    }
-    if {$next_branch ne $branch} {
-      lappend sequence [string map {\\ ""} $next_branch]
-      set branch $next_branch
     }
     incr length
     set net [[$next findITerm QN] getNet]
@@ -284,20 +195,11 @@ foreach chain {0 1} {
   lappend lengths $length
   incr on_chain $length
   check scan [expr {$end eq "scan_out\[$chain\]"}] "chain $chain: scan_in\[$chain\] to $end, $length flops"
-  set shown [join [lrange $sequence 0 7] {, }]
-  if {[llength $sequence] > 8} {
-    append shown ", ... ([llength $sequence] runs)"
-  }
-  puts [format "%-12s %-4s %s" scan "" "chain $chain: branches $shown"]
 }
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 check scan [expr {$on_chain == $scan_flops}] "$on_chain of $scan_flops scan flops on the chains"
 check scan [expr {$longest > 0 && ($longest - $shortest) <= 0.1 * $longest}] "chain lengths $lengths, within 10%"
-check lockups [expr {[llength $bad_hops] == 0}] \
-  "$changes branch changes, [llength $bad_hops] without one lockup latch on the launching branch [lrange $bad_hops 0 1]"
-check lockups [expr {[llength [lsort -unique $latched]] == [llength $latched] && [llength $latched] == [llength $lockups]}] \
-  "[llength $latched] of [llength $lockups] lockup latches on the chains"
 
 if {$failures > 0} {
   puts "check_floorplan: FAIL ($failures)"

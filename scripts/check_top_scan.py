@@ -1,19 +1,11 @@
 """gre_top's scan chains, traced from each scan_in port to a scan_out port.
 
 Usage: openroad -python -exit scripts/check_top_scan.py DATABASE.odb (--partition PARTITION.odb | --partition-chain N)
-       [--perturb mix|sync|balance|break|lockup|lockup-clock|lockup-extra]
+       [--perturb mix|sync|balance|break]
 With --partition the partition's own chains are traced in its database; --partition-chain takes both as N
 flops without tracing them. With --perturb, a broken copy (in memory only) must fail the same checks.
-
-Clock branches: a chain keeps to one clk_core branch at a time, and each change of branch has one lockup
-latch clocked by the branch that the chain leaves. Once the tree is built, a sink's branch is the tap above
-it (clk_tap_* for a late-tap group, clk_early_* for a spine's partitions). Before it, a sink is still on
-clk_core, and its branch is the one that flow/gre_top/clock_trunk.tcl will give it: the group that the scan
-stitch recorded on the instance (property clock_branch; a partition's name for a latch clocked with that
-partition), else the group by place, here derived again from the partitions' placement.
 """
 import argparse
-import math
 import re
 import sys
 
@@ -22,14 +14,13 @@ import odb
 CHAINS = 16
 BALANCE_MAX = 0.10
 BUFFER = re.compile(r"^(BUF|INV|HB)")
-LOCKUP = re.compile(r"^DLLx\d+_")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("database")
 source = parser.add_mutually_exclusive_group(required=True)
 source.add_argument("--partition")
 source.add_argument("--partition-chain", type=int)
-parser.add_argument("--perturb", choices=["mix", "sync", "balance", "break", "lockup", "lockup-clock", "lockup-extra"])
+parser.add_argument("--perturb", choices=["mix", "sync", "balance", "break"])
 arguments = parser.parse_args()
 failures = []
 
@@ -61,10 +52,6 @@ def is_buffer(inst):
             and len(signal_iterms(inst, False)) == 1 and len(signal_iterms(inst, True)) == 1)
 
 
-def is_lockup(inst):
-    return LOCKUP.match(inst.getMaster().getName()) is not None
-
-
 def source_port(iterm, through_clock_gates=False):
     """Walk back from an input pin through buffers, inverters and clock gates to a port's name."""
     net = iterm.getNet()
@@ -89,8 +76,7 @@ def source_port(iterm, through_clock_gates=False):
 
 
 def successors(net, seen=None):
-    """Scan-path loads of a net, through buffers and inverters: (kind, object, entry pin); a lockup latch is
-    an element of its own, which trace follows from D to Q."""
+    """Scan-path loads of a net, through buffers and inverters: (kind, object, entry pin)."""
     seen = set() if seen is None else seen
     if net is None or net.getId() in seen:
         return []
@@ -108,18 +94,11 @@ def successors(net, seen=None):
         elif is_buffer(inst):
             for kind, element, _ in successors(signal_iterms(inst, True)[0].getNet(), seen):
                 found.append((kind, element, iterm))
-        elif is_lockup(inst) and pin == "D":
-            found.append(("latch", inst, iterm))
     return found
 
 
 def flop_output(inst):
     return inst.findITerm("QN") or inst.findITerm("Q")
-
-
-def element_name(element):
-    kind, object_ = element[0], element[1]
-    return object_.getInst().getName() if kind == "partition" else object_.getName()
 
 
 def middle(object_):
@@ -139,12 +118,11 @@ def trace(block, port_name, partition_exit):
     while True:
         found = successors(net)
         if len(found) != 1:
-            names = [element_name(element) for element in found]
-            where = elements[-1][1].getName() if elements and elements[-1][0] in ("flop", "latch") else port_name
+            names = [element.getName() if kind != "partition" else element.getInst().getName() for kind, element, _ in found]
+            where = elements[-1][1].getName() if elements and elements[-1][0] == "flop" else port_name
             return elements, f"{len(found)} scan loads after {where} {names[:4]}", wire
         kind, element, entry = found[0]
-        pin = element.findITerm("SI") if kind == "flop" else element.findITerm("D") if kind == "latch" else element
-        (x0, y0), (x1, y1) = middle(output), middle(pin)
+        (x0, y0), (x1, y1) = middle(output), middle(element if kind != "flop" else element.findITerm("SI"))
         wire += abs(x1 - x0) + abs(y1 - y0)
         if kind == "port":
             return elements, element.getName(), wire
@@ -155,8 +133,6 @@ def trace(block, port_name, partition_exit):
         elements.append((kind, element, entry))
         if kind == "flop":
             output = flop_output(element)
-        elif kind == "latch":
-            output = element.findITerm("Q")
         else:
             output = element.getInst().findITerm(partition_exit(element))
         net = output.getNet() if output is not None else None
@@ -170,12 +146,9 @@ if arguments.partition:
         elements, end, _ = trace(partition_block, f"scan_in[{chain}]", lambda element: None)
         domains = {source_port(element.findITerm("CLK"), True) for kind, element, _ in elements}
         flops = sum(1 for inst in partition_block.getInsts() if is_scan_flop(inst))
-        length = sum(1 for element in elements if element[0] == "flop")
-        latches = len(elements) - length
         check("partition", end == f"scan_out[{chain}]" and domains == {"clk_core"},
-              f"qr_engine chain {chain}: {length} flops and {latches} lockup latches to {end}, "
-              f"clocks {sorted(map(str, domains))}")
-        partition_chains[f"scan_in[{chain}]"] = (end, length)
+              f"qr_engine chain {chain}: {len(elements)} flops to {end}, clocks {sorted(map(str, domains))}")
+        partition_chains[f"scan_in[{chain}]"] = (end, len(elements))
     total = sum(length for _, length in partition_chains.values())
     check("partition", total == flops, f"qr_engine: {total} of {flops} scan flops on its chains")
 else:
@@ -189,90 +162,6 @@ def partition_exit(iterm):
 
 block = load(arguments.database)
 dbu = block.getDbUnitsPerMicron()
-
-# Clock branches of clk_core: each spine's partitions on an early tap, the top's registers on late taps
-SPINES = (("A", "u_qr_0", "u_qr_1"), ("B", "u_qr_2", "u_qr_3"), ("C", "u_qr_4", "u_qr_5"), ("D", "u_qr_6", "u_qr_7"))
-partition_spine = {name: spine for spine, *pair in SPINES for name in pair}
-
-
-def plan_geometry():
-    """Spine columns, the cross channel's south edge, the north row and the hub's west edge (um), as
-    flow/gre_top/plan.tcl lays them out: spine D lies over spine A, and the partitions stand at the core's edge."""
-    box = {name: block.findInst(name).getBBox() for name in partition_spine}
-    spines = [(spine, box[left].xMax() / dbu, box[right].xMin() / dbu) for spine, left, right in SPINES]
-    cross_y0 = math.ceil(box["u_qr_0"].yMax() / dbu / 2.16 - 1e-6) * 2.16
-    return spines, cross_y0, box["u_qr_6"].yMin() / dbu, box["u_qr_7"].xMax() / dbu
-
-
-def place_group(x, y):
-    """Late-tap group of a register's clock pin by place, the rule of flow/gre_top/clock_groups.tcl."""
-    spines, cross_y0, north_y, hub_x0 = geometry
-    middle_x = {name: (x0 + x1) / 2 for name, x0, x1 in spines}
-    group = None
-    for name, x0, x1 in spines:
-        south = name != "D" and y < cross_y0
-        north = name == "D" and y > north_y and x < hub_x0
-        if x0 - 1.0 <= x <= x1 + 1.0 and (south or north):
-            group = name
-    if group is None:
-        group = ("west" if x < (middle_x["A"] + middle_x["B"]) / 2
-                 else "centre" if x < (middle_x["B"] + middle_x["C"]) / 2 else "east")
-    return group
-
-
-def stitched(inst):
-    found = odb.dbStringProperty.find(inst, "clock_branch")
-    return found.getValue() if found is not None else None
-
-
-def clock_root(iterm):
-    """The tap above a clock pin (clk_tap_*, clk_early_*), or the port that it comes from before the tree."""
-    net = iterm.getNet()
-    seen = set()
-    while net is not None and net.getId() not in seen:
-        seen.add(net.getId())
-        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
-        if ports:
-            return "port", ports[0]
-        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
-        if len(drivers) != 1:
-            return "none", f"{len(drivers)} drivers"
-        inst = drivers[0].getInst()
-        if inst.getName().startswith(("clk_tap_", "clk_early_")):
-            return "tap", inst.getName()
-        if not is_buffer(inst):
-            return "none", f"{inst.getName()} ({inst.getMaster().getName()})"
-        net = signal_iterms(inst, False)[0].getNet()
-    return "none", "no net"
-
-
-branches = {}
-
-
-def branch(element):
-    """Clock branch of a chain element, named by its tap: the tap that it hangs on once the tree is built,
-    else the one that clock_trunk.tcl will give it."""
-    kind, object_ = element[0], element[1]
-    inst = object_.getInst() if kind == "partition" else object_
-    if inst.getId() not in branches:
-        iterm = inst.findITerm("clk_core" if kind == "partition" else "CLK")
-        how, root = clock_root(iterm)
-        if how != "port" or root != "clk_core":
-            name = root
-        elif kind == "partition":
-            name = f"clk_early_{partition_spine[inst.getName()].lower()}"
-        elif stitched(inst) in partition_spine:
-            name = f"clk_early_{partition_spine[stitched(inst)].lower()}"
-        elif stitched(inst) is not None:
-            name = f"clk_tap_{stitched(inst).lower()}"
-        else:
-            _, x, y = iterm.getAvgXY()
-            name = f"clk_tap_{place_group(x / dbu, y / dbu).lower()}"
-        branches[inst.getId()] = name
-    return branches[inst.getId()]
-
-
-geometry = plan_geometry()
 chains = [trace(block, f"scan_in[{chain}]", partition_exit) for chain in range(CHAINS + 1)]
 
 
@@ -320,36 +209,7 @@ elif arguments.perturb == "break":
     broken = top_flops(7)[len(top_flops(7)) // 2]
     print(f"Perturbed: scan input of {broken[1].getName()} on chain 7 left open")
     broken[2].disconnect()
-elif arguments.perturb in ("lockup", "lockup-clock"):
-    chain, index = next((chain, index) for chain, (elements, _, _) in enumerate(chains)
-                        for index, element in enumerate(elements) if element[0] == "latch")
-    latch, after = chains[chain][0][index], chains[chain][0][index + 1]
-    if arguments.perturb == "lockup":
-        print(f"Perturbed: lockup latch {latch[1].getName()} on chain {chain} taken out of the chain")
-        reconnect(after[2], entry_net(latch))
-        latch[2].disconnect()
-    elif clock_root(latch[1].findITerm("CLK"))[0] == "port":
-        capture = stitched(after[1]) or place_group(*(value / dbu for value in after[1].findITerm("CLK").getAvgXY()[1:]))
-        print(f"Perturbed: lockup latch {latch[1].getName()} on chain {chain} stitched on {capture}, the capturing side")
-        odb.dbStringProperty.find(latch[1], "clock_branch").setValue(capture)
-    else:
-        print(f"Perturbed: lockup latch {latch[1].getName()} on chain {chain} clocked from the capturing side")
-        reconnect(latch[1].findITerm("CLK"), after[1].findITerm("CLK").getNet())
-elif arguments.perturb == "lockup-extra":
-    elements = chains[0][0]
-    index = next(index for index in range(len(elements) - 1) if elements[index][0] == elements[index + 1][0] == "flop"
-                 and branch(elements[index]) == branch(elements[index + 1]))
-    launch, capture = elements[index], elements[index + 1]
-    latch = odb.dbInst.create(block, block.getDataBase().findMaster("DLLx1_ASAP7_75t_L"), "perturb_lockup")
-    latch.findITerm("CLK").connect(launch[1].findITerm("CLK").getNet())
-    latch.findITerm("D").connect(entry_net(capture))
-    reconnect(capture[2], odb.dbNet.create(block, "perturb_lockup_q"))
-    latch.findITerm("Q").connect(capture[2].getNet())
-    if stitched(launch[1]) is not None:
-        odb.dbStringProperty.create(latch, "clock_branch", stitched(launch[1]))
-    print(f"Perturbed: lockup latch added between {launch[1].getName()} and {capture[1].getName()} on chain 0, one branch")
 if arguments.perturb:
-    branches.clear()
     chains = [trace(block, f"scan_in[{chain}]", partition_exit) for chain in range(CHAINS + 1)]
 
 # Synchronizer stages: the first stage's output reaches the second stage's D
@@ -394,51 +254,15 @@ for chain, (elements, end, wire) in enumerate(chains):
               f"chain {chain}: enters {entered or 'no partition'}, expected {expected} first")
     else:
         check("partition", not entered, f"chain {chain}: enters {entered or 'no partition'}")
-    latches = [element[1] for element in elements if element[0] == "latch"]
-    for inst in latches:
-        on_chain.setdefault(inst.getName(), []).append(chain)
-    domains = {source_port(inst.findITerm("CLK"), True) for inst in flops + latches}
+    domains = {source_port(inst.findITerm("CLK"), True) for inst in flops}
     domains |= {source_port(iterm.getInst().findITerm("clk_core")) for iterm in partitions}
     expected_domain = "clk_core" if chain < CHAINS else "clk_fab"
     check("domain", domains <= {expected_domain}, f"chain {chain}: clocks {sorted(map(str, domains))}")
-    for index, element in enumerate(elements):
-        if element[0] == "flop" and element[1].getName() in following:
-            after = element_name(elements[index + 1]) if index + 1 < len(elements) else "the port"
-            check("sync", after == following[element[1].getName()],
-                  f"chain {chain}: first stage {element[1].getName()} followed by {after}")
-
-    # One branch at a time: a lockup latch at each change, clocked by the branch left, and none within a branch
-    problems = []
-    sequence = []
-    held, waiting = None, []
-    for element in elements:
-        if element[0] == "latch":
-            waiting.append(element)
-            continue
-        names = [latch[1].getName() for latch in waiting]
-        if held is None:
-            if waiting:
-                problems.append(f"{names} ahead of the first flop")
-        elif branch(held) == branch(element):
-            if waiting:
-                problems.append(f"{names} within {branch(element)}, after {element_name(held)}")
-        elif len(waiting) != 1:
-            problems.append(f"{len(waiting)} lockup latches from {branch(held)} to {branch(element)}, "
-                            f"after {element_name(held)}")
-        elif branch(waiting[0]) != branch(held):
-            problems.append(f"{names[0]} on {branch(waiting[0])}, not on {branch(held)} that the chain leaves")
-        if held is None or branch(held) != branch(element):
-            sequence.append([branch(element), 0, names])
-        sequence[-1][1] += (partition_chains.get(element[1].getMTerm().getName(), ("", 0))[1]
-                            if element[0] == "partition" else 1)
-        held, waiting = element, []
-    if waiting:
-        problems.append(f"{[latch[1].getName() for latch in waiting]} after the last flop")
-    changes = max(len(sequence) - 1, 0)
-    check("lockup", not problems, f"chain {chain}: {changes} branch changes, {len(latches)} lockup latches"
-          + (f": {'; '.join(problems[:2])}" if problems else ""))
-    print(f"{'branches':<10} {'':<4} chain {chain}: " + " > ".join(
-        (f"[{names[0]}] " if names else "") + f"{name} {count}" for name, count, names in sequence))
+    for index, inst in enumerate(flops):
+        if inst.getName() in following:
+            after = flops[index + 1].getName() if index + 1 < len(flops) else "the port"
+            check("sync", after == following[inst.getName()],
+                  f"chain {chain}: first stage {inst.getName()} followed by {after}")
     print(f"{'length':<10} {'':<4} chain {chain}: {length} flops ({inside} in partitions, {len(flops)} top), "
           f"{wire / dbu:.1f} um of shift wire")
     if chain < CHAINS:
@@ -446,23 +270,11 @@ for chain, (elements, end, wire) in enumerate(chains):
 
 # Every top flop on exactly one chain, and every scan enable from scan_en
 scan_flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
-lockups = [inst for inst in block.getInsts() if is_lockup(inst)]
 plain = [inst.getName() for inst in block.getInsts()
-         if inst.getMaster().isSequential() and not inst.getMaster().isBlock() and not is_scan_flop(inst)
-         and not is_lockup(inst)]
+         if inst.getMaster().isSequential() and not inst.getMaster().isBlock() and not is_scan_flop(inst)]
 off = [inst.getName() for inst in scan_flops if inst.getName() not in on_chain]
 twice = [name for name, found in on_chain.items() if len(found) > 1]
 check("coverage", not plain, f"{len(plain)} flops without scan {plain[:3]}")
-loose = [inst.getName() for inst in lockups if inst.getName() not in on_chain]
-check("lockup", not loose, f"{len(lockups) - len(loose)} of {len(lockups)} lockup latches on a chain {loose[:3]}")
-
-# Before the tree, how many stitched registers now stand in another group's area: the tree follows the stitch
-if any(is_scan_flop(iterm.getInst()) for iterm in block.findNet("clk_core").getITerms()):
-    recorded = [inst for inst in scan_flops if stitched(inst) is not None]
-    moved = [inst for inst in recorded
-             if place_group(*(value / dbu for value in inst.findITerm("CLK").getAvgXY()[1:])) != stitched(inst)]
-    print(f"{'groups':<10} {'':<4} {len(recorded)} top flops carry a stitched group; {len(moved)} now stand in "
-          f"another group's area {[inst.getName() for inst in moved[:3]]}")
 check("coverage", not off and not twice,
       f"{len(scan_flops) - len(off)} of {len(scan_flops)} top scan flops on a chain, {len(twice)} on two {off[:3]}")
 enables = [inst.getName() for inst in scan_flops if source_port(inst.findITerm("SE")) != "scan_en"]

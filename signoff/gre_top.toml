@@ -41,12 +41,6 @@ what = "unread_input"
 names = ["ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "every writable register field (shift, interrupt enable and clear, snapshot) is three bits wide at most, so write data above bit 2 is ignored, as reserved bits are (interface specification, Registers)"
 
-# Scan lockup latches
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "a DLLx1 lockup latch at each change of clock branch along a scan chain (out of a partition's chain, whose clock comes from its spine's early tap, and between two late-tap groups), clocked by the branch that the chain leaves and open while that clock is low, so the next flop holds its scan input for half a cycle whatever the skew between the branches; each lies between a QN or a partition's scan_out and the next flop's SI, which scan_en = 0 deselects in functional mode"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/gre_top_func.sdc"]

@@ -22,12 +22,6 @@ what = "unread_input"
 names = ["grp_last"]
 reason = "the partition counts the group's 4 K data beats from the header's K, so the last-beat flag of the shared bus is redundant inside the partition"
 
-# Scan lockup latches
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "a DLLx1 lockup latch at each change of clock branch along a scan chain, clocked by the branch that the chain leaves and open while that clock is low, so the next flop holds its scan input for half a cycle whatever the skew between the branches; each lies between one flop's QN and the next flop's SI, which scan_en = 0 deselects in functional mode"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/qr_engine_func.sdc"]

@@ -45,6 +45,7 @@ module gre_tb;
   localparam int READY_HIGH    = 0;
   localparam int READY_RANDOM  = 1;
   localparam int READY_STRETCH = 2;
+  localparam int READY_LOW     = 3;
 
   // Ports
   logic         clk_core = 1'b0;
@@ -166,6 +167,7 @@ module gre_tb;
   bit     measure_dry = 1'b0;
   longint dry_cycles = 0;
   longint beats_accepted = 0;
+  int     lists_at_beat[$];
 
   // Receiver as the specification's malformed-group table describes it
   localparam int RX_IDLE  = 0;
@@ -437,6 +439,7 @@ module gre_tb;
     else if (ch_valid && ch_ready) begin
       beats_accepted++;
       classify_beat(ch_first, ch_last, ch_data);
+      lists_at_beat.push_back(lists_received);
     end
     if (measure_dry && !ch_valid)
       dry_cycles++;
@@ -478,6 +481,8 @@ module gre_tb;
           default: res_ready <= stretch_left[0];
         endcase
       end
+      READY_LOW:
+        res_ready <= 1'b0;
       default:
         res_ready <= 1'b1;
     endcase
@@ -1249,6 +1254,75 @@ module gre_tb;
         fail($sformatf("partition %0d took no group after the malformed case", p));
   endtask
 
+  // A header that opens a slot while one bank holds a closed slot and the other the only open
+  // slot waits for a bank and closes nothing (interface specification, Slots and result lists).
+  // The case's headers: slot 10 (K = 8, lastg), slot 11 (K = 1), slot 12 (K = 1, lastg), slot 11
+  // (K = 1, lastg). Slot 12's header comes while slot 10 still holds its bank: its group still
+  // computing, or with stall set, its list waiting at the port with res_ready low.
+  task automatic test_bankwait(input bit stall);
+    int third;
+    int fourth;
+    int headers;
+    longint accepted;
+    longint start;
+    gap_percent = 0;
+    ready_mode = stall ? READY_LOW : READY_HIGH;
+    load_case("bankwait", 0);
+    set_shift(case_shift);
+    headers = 0;
+    third = -1;
+    fourth = -1;
+    foreach (case_beats[i])
+      if (case_beats[i][128]) begin
+        if (headers == 2)
+          third = i;
+        if (headers == 3)
+          fourth = i;
+        headers++;
+      end
+    if (third < 0 || fourth < 0) begin
+      fail("bench error: the bankwait case has fewer than four headers");
+      return;
+    end
+
+    // Slots 10 and 11 open; both banks are held
+    for (int i = 0; i < third; i++)
+      send_queue.push_back(case_beats[i]);
+    wait_beats_sent();
+    if (stall) begin
+      start = core_cycle;
+      while (!res_valid && core_cycle - start < 4000)
+        @(posedge clk_core);
+      if (!res_valid)
+        fail("slot 10's list never reached the port");
+      repeat (50) @(posedge clk_core);
+    end else if (res_valid || lists_received != 0)
+      fail("bench error: slot 10's group finished before slot 12's header was sent");
+
+    // Slot 12's header is taken into the receiver and waits there for slot 10's bank, with ch_ready
+    // low; its first data beat is taken once slot 10's list has been accepted
+    accepted = beats_accepted;
+    for (int i = third; i < fourth; i++)
+      send_queue.push_back(case_beats[i]);
+    if (stall) begin
+      repeat (200) @(posedge clk_core);
+      if (beats_accepted > accepted + 1)
+        fail($sformatf("%0d beats of slot 12 were taken while both banks were held", beats_accepted - accepted));
+      ready_mode = READY_HIGH;
+    end
+    while (beats_accepted < accepted + 2)
+      @(posedge clk_core);
+    if (lists_at_beat[accepted + 1] != 1)
+      fail($sformatf("slot 12's first data beat was taken with %0d lists received, expected slot 10's alone",
+                     lists_at_beat[accepted + 1]));
+
+    // Slot 11's last group
+    for (int i = fourth; i < case_beats.size(); i++)
+      send_queue.push_back(case_beats[i]);
+    wait_lists(stall ? "bankwait with res_ready low" : "bankwait", 20000);
+    check_counters(stall ? "bankwait with res_ready low" : "bankwait");
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] cycles_a;
@@ -1801,6 +1875,8 @@ module gre_tb;
       "sigma":        test_sigma();
       "slots":        test_cases("slots", 20, 90);
       "backpressure": test_backpressure();
+      "bankwait":       test_bankwait(1'b0);
+      "bankwait_stall": test_bankwait(1'b1);
       "registers":    test_registers();
       "malformed":    test_malformed();
       "reset_core":   test_reset_core();

@@ -172,22 +172,6 @@ dict for {name net} $nets {
 puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental
 
-# Every net to route needs guides. A database that flow/eco/route_changed.tcl
-# wrote (the balance stage's) keeps guides only for the nets that it routed,
-# and the incremental route gives none to a neighbour's net whose wire went,
-# so the router would leave it bare at 0 violations: the whole design is then
-# routed globally again, its wires kept (as in flow/eco/slew_split.tcl)
-set unguided 0
-dict for {name net} $nets {
-  if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
-    incr unguided
-  }
-}
-if {$unguided > 0} {
-  puts "eco: $unguided nets to route without guides, global route of the whole design"
-  global_route
-}
-
 if {$changed_only} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
 } else {

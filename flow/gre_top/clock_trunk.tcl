@@ -9,7 +9,6 @@
 # register trees below the taps only (-clk_nets), and flow/gre_top/clock_balance.tcl
 # then sets the delay between early and late taps.
 source flow/gre_top/plan.tcl
-source flow/gre_top/clock_groups.tcl
 
 set trunk_cell BUFx16f_ASAP7_75t_L
 set tap_cell BUFx12_ASAP7_75t_L
@@ -39,25 +38,20 @@ set trunk_master [$db findMaster $trunk_cell]
 set tap_master [$db findMaster $tap_cell]
 set clock_net [$block findNet clk_core]
 
-# Sinks of clk_core: partition pins, the lockup latches that the scan stitch put
-# behind a partition's chain (clocked with that partition), and top registers
+# Sinks of clk_core: partition pins and top registers
 set partition_pins {}
-set partition_latches {}
 set register_pins {}
 foreach iterm [$clock_net getITerms] {
-  set branch [clock_branch_stitched [$iterm getInst]]
   if {[[[$iterm getInst] getMaster] isBlock]} {
     lappend partition_pins $iterm
-  } elseif {[string match u_qr_* $branch]} {
-    dict lappend partition_latches $branch $iterm
   } else {
     lappend register_pins $iterm
   }
 }
-foreach iterm [concat $partition_pins {*}[dict values $partition_latches] $register_pins] {
+foreach iterm [concat $partition_pins $register_pins] {
   $iterm disconnect
 }
-utl::info FLW 820 "clock_trunk: [llength $partition_pins] partition pins, [llength [concat {*}[dict values $partition_latches]]] lockup latches on partition clocks, [llength $register_pins] registers"
+utl::info FLW 820 "clock_trunk: [llength $partition_pins] partition pins, [llength $register_pins] registers"
 
 # Trunk nodes
 set bterm [$block findBTerm clk_core]
@@ -120,26 +114,30 @@ foreach spine $spine_x pair {{u_qr_0 u_qr_1} {u_qr_2 u_qr_3} {u_qr_4 u_qr_5} {u_
       $iterm connect [clock_output $early]
     }
   }
-  foreach partition $pair {
-    if {[dict exists $partition_latches $partition]} {
-      foreach iterm [dict get $partition_latches $partition] {
-        $iterm connect [clock_output $early]
-      }
-    }
-  }
   dict set ::clock_early_taps $name [list [$early getName] $pair]
   dict set ::clock_groups $name [list [clock_output $driver] {}]
 }
 
-# Registers by the group that the scan stitch gave them, else by place: each
-# spine's own, then the cross channel and the hub by the nearest spine column
+# Registers by place: each spine's own, then the cross channel and the hub by
+# the nearest spine column
 foreach name {west centre east} net [list [dict get $leg_net A] [dict get $leg_net B] [dict get $leg_net C]] {
   dict set ::clock_groups $name [list $net {}]
 }
 foreach iterm $register_pins {
-  set group [clock_group $iterm $spine_x $cross_y0 $north_y $hub_x0]
-  if {![dict exists $::clock_groups $group]} {
-    utl::error FLW 823 "clock_trunk: [[$iterm getInst] getName] stitched on branch '$group', which has no late tap"
+  lassign [$iterm getAvgXY] - x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set group ""
+  foreach spine $spine_x {
+    lassign $spine name x0 x1
+    set south [expr {$name ne "D" && $y < $cross_y0}]
+    set north [expr {$name eq "D" && $y > $north_y && $x < $hub_x0}]
+    if {$x >= $x0 - 1.0 && $x <= $x1 + 1.0 && ($south || $north)} {
+      set group $name
+    }
+  }
+  if {$group eq ""} {
+    set group [expr {$x < ($x_a + $x_b) / 2.0 ? "west" : $x < ($x_b + $x_c) / 2.0 ? "centre" : "east"}]
   }
   lassign [dict get $::clock_groups $group] net sinks
   dict set ::clock_groups $group [list $net [lappend sinks $iterm]]

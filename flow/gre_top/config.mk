@@ -71,8 +71,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 	-distance_between_buffers 250 -sink_clustering_max_diameter 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/gre_top/post_cts.tcl
-# Run r11c's tree met hold at 5 ps with 602 hold buffers (release 1.0's 25 ps put
-# 5,835 in); the routed ECO takes what extraction adds (runs/gre_top_r11.rst)
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 export PRE_FINAL_REPORT_TCL = flow/gre_top/pre_final_report.tcl

@@ -35,16 +35,6 @@ detailed_placement
 # came partly from buffer removal)
 set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper
-
-# The hold repair can stop with endpoints left: each hold buffer that it backs
-# out again (for setup or slew) sets its buffer count back to zero, and a pass
-# that ends on a lower count than it began reads as no progress (run r11 at
-# 5 ps: 500 hold buffers kept and 10 reported, ch_valid left at -9.1 ps, which a
-# second call repaired with 2 buffers). Hold repair runs again, at most twice,
-# while the worst hold slack is under the margin.
-for {set call 0} {$call < 2 && [worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {incr call} {
-  repair_timing_helper -hold
-}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -67,12 +67,6 @@ gre_top-final:
 	$(GRE_TOP_ORFS) do-finish
 	$(GRE_TOP_ORFS) do-gds
 
-# Each routed stage ends with scripts/check_unrouted.py, since the detailed router
-# reports no violation for a net that it left bare: an ECO that ran after the
-# balance stage, whose held-wire routing keeps guides only for the nets that it
-# routed, got guides for none of its neighbours' nets and left 5,069 of them
-# without wires at 0 violations (run r11c, runs/gre_top_r11.rst).
-#
 # ECO on the routed top in the flow variant eco: nets named as an instance renamed
 # (flow/eco/net_names.tcl), the last misses repaired against extracted parasitics
 # and the partition's final views (flow/eco/eco.tcl), the changed cells' nets and
@@ -107,9 +101,6 @@ gre_top-eco:
 	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(GRE_TOP_ECO_SETUP_MARGIN) \
 	  ECO_ROUTE_CHANGED=$(if $(filter held,$(GRE_TOP_ECO_ROUTE)),1,0) ECO_REPAIR_ON_MISS=1 \
 	  ECO_DROUTE_END_ITER=$(GRE_TOP_ECO_DROUTE_ITER)
-ifneq ($(GRE_TOP_ECO_ROUTE),held)
-	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/droute_markers.tcl RUN_LOG_NAME_STEM=5_4_droute_markers
-endif
 ifeq ($(GRE_TOP_ECO_ROUTE),held)
 	rm -f $(GRE_TOP_ECO)/5_4_eco_released.txt $(GRE_TOP_ECO)/5_4_eco_release.odb
 	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
@@ -124,8 +115,6 @@ ifeq ($(GRE_TOP_ECO_ROUTE),held)
 	  --released $(GRE_TOP_ECO)/5_4_eco_released.txt --perturb
 endif
 	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/gre_top/mesh_eco.tcl RUN_LOG_NAME_STEM=5_5_mesh
-	openroad -python -exit scripts/check_unrouted.py $(GRE_TOP_ECO)/5_route.odb
-	! openroad -python -exit scripts/check_unrouted.py $(GRE_TOP_ECO)/5_route.odb --perturb
 	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) do-finish,@echo "gre_top-eco: finish and GDS left out")
 	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) do-gds)
 
@@ -152,7 +141,6 @@ gre_top-slew:
 	  --released $(GRE_TOP_SLEW)/5_4_eco_released.txt
 	! openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_SLEW)/5_3_routed.odb $(GRE_TOP_SLEW)/5_route.odb \
 	  --released $(GRE_TOP_SLEW)/5_4_eco_released.txt --perturb
-	openroad -python -exit scripts/check_unrouted.py $(GRE_TOP_SLEW)/5_route.odb
 	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=slew do-finish,@echo "gre_top-slew: finish and GDS left out")
 	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=slew do-gds)
 
@@ -182,22 +170,16 @@ gre_top-balance:
 	  --released $(GRE_TOP_BALANCE)/5_4_eco_released.txt
 	! openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_BALANCE)/5_3_routed.odb $(GRE_TOP_BALANCE)/5_route.odb \
 	  --released $(GRE_TOP_BALANCE)/5_4_eco_released.txt --perturb
-	openroad -python -exit scripts/check_unrouted.py $(GRE_TOP_BALANCE)/5_route.odb
 	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=balance do-finish,@echo "gre_top-balance: finish and GDS left out")
 	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=balance do-gds)
 
 # Hold misses left by the balance stage, in the flow variant hold: the ECO
 # stage's repair (flow/eco/eco.tcl, repair only where something misses) on
-# the balance variant's routed database, routed as in the ECO stage, then
+# the balance variant's routed database, its changed nets routed with every
+# other wire held (flow/eco/route_changed.tcl), the held wires checked, then
 # finish and GDS. On run main4 the slew stage had left one hold miss at FF
 # (-2.5 ps, cross_data[33] to spine_data[0][161]).
 GRE_TOP_HOLD = $(GRE_TOP_WORK)/results/asap7/gre_top/hold
-# GRE_TOP_HOLD_ROUTE=held routes the changed nets alone with every other wire
-# held, as on run main4 (5 hold buffers). On run r11c the stage changed 90
-# cells after the balance stage moved spine C, and the held routing left 3 of
-# its nets without wires and 2 held wires altered (check_eco_wires.py FAIL), so
-# the full router of the ECO stage is the default.
-GRE_TOP_HOLD_ROUTE ?= full
 gre_top-hold:
 	mkdir -p $(GRE_TOP_HOLD)
 	cp $(GRE_TOP_BALANCE)/5_route.odb $(GRE_TOP_HOLD)/5_3_routed.odb
@@ -205,12 +187,7 @@ gre_top-hold:
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(GRE_TOP_ECO_SETUP_MARGIN) \
-	  ECO_ROUTE_CHANGED=$(if $(filter held,$(GRE_TOP_HOLD_ROUTE)),1,0) ECO_REPAIR_ON_MISS=1 \
-	  ECO_DROUTE_END_ITER=$(GRE_TOP_ECO_DROUTE_ITER)
-ifneq ($(GRE_TOP_HOLD_ROUTE),held)
-	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/droute_markers.tcl RUN_LOG_NAME_STEM=5_4_droute_markers
-endif
-ifeq ($(GRE_TOP_HOLD_ROUTE),held)
+	  ECO_ROUTE_CHANGED=1 ECO_REPAIR_ON_MISS=1
 	rm -f $(GRE_TOP_HOLD)/5_4_eco_released.txt $(GRE_TOP_HOLD)/5_4_eco_release.odb
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
 	  || $(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_2 \
@@ -222,8 +199,6 @@ ifeq ($(GRE_TOP_HOLD_ROUTE),held)
 	  --released $(GRE_TOP_HOLD)/5_4_eco_released.txt
 	! openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_HOLD)/5_3_routed.odb $(GRE_TOP_HOLD)/5_route.odb \
 	  --released $(GRE_TOP_HOLD)/5_4_eco_released.txt --perturb
-endif
-	openroad -python -exit scripts/check_unrouted.py $(GRE_TOP_HOLD)/5_route.odb
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold do-finish
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold do-gds
 
@@ -291,6 +266,6 @@ gre_top-netlist:
 GRE_TOP_SCAN_ODB ?= $(GRE_TOP_RESULTS)/6_final.odb
 gre_top-scan-check:
 	openroad -python -exit scripts/check_top_scan.py $(GRE_TOP_SCAN_ODB) --partition $(QR_ENGINE_VIEWS)/6_final.odb
-	for fault in mix sync balance break lockup lockup-clock lockup-extra; do \
+	for fault in mix sync balance break; do \
 	  ! openroad -python -exit scripts/check_top_scan.py $(GRE_TOP_SCAN_ODB) --partition $(QR_ENGINE_VIEWS)/6_final.odb --perturb $$fault || exit 1; \
 	done

@@ -87,13 +87,7 @@ export MAX_ROUTING_LAYER     = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(QR_ENGINE_FLOW)/post_cts.tcl
 export QR_ENGINE_SDC          = $(SDC_FILE)
-# Hold margin of the tree and global-route repairs: the trial database's
-# estimate against sign-off's extraction left 34 endpoints short at 5 ps
-# (runs/qr_engine_r11.rst, "Margins")
-export HOLD_SLACK_MARGIN      = 5
+export HOLD_SLACK_MARGIN      = 15
 export TNS_END_PERCENT        = 100
 export PRE_CTS_TCL            = $(QR_ENGINE_FLOW)/pre_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-# SRAM clock offset against the bank registers at FF (sram_clock.tcl), from
-# write hold at FF and read hold at SS
-export QR_ENGINE_SRAM_OFFSET ?= -58

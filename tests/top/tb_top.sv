@@ -394,16 +394,19 @@ module tb_top;
     expect_read(12'h014, 32'd1, "IRQ_STATUS malformed");
   endtask
 
-  // Third slot: the older unfinished slot closes incomplete, the header waits
+  // Third slot: a header that opens a slot while a closed slot still holds a
+  // bank waits for that bank and closes nothing; only a header that opens a
+  // slot while both banks hold open slots closes the older one as incomplete
   task automatic test_third_slot();
     int ready_low;
     reset_both();
     @(negedge clk_core);
     res_ready = 1'b0;
-    send_group(10, 1, 1, 1, 1'b0, 4);            // slot 1 never sees its lastg
-    send_group(20, 2, 2, 1, 1'b1, 4);            // slot 2 complete
-    // Slot 2 again is a third slot: slot 1 closes incomplete, and the header
-    // waits for a bank, which frees only when a list has been taken
+    send_group(10, 1, 1, 1, 1'b0, 4);            // slot 1 stays open
+    send_group(20, 2, 2, 1, 1'b1, 4);            // slot 2 complete, its list held
+    // Slot 2 again opens a new slot while slot 2's list holds its bank: the
+    // header waits and slot 1 stays open. Slot 3 then opens a slot while
+    // slot 1 and the second slot 2 are open, so slot 1 closes incomplete
     sender_done = 1'b0;
     fork
       begin
@@ -423,8 +426,8 @@ module tb_top;
     @(negedge clk_core);
     res_ready = 1'b1;
     wait (sender_done);
-    check_list("third slot, slot 1", '{record(10, 1, 1, 1, 1'b1)});
     check_list("third slot, slot 2", '{record(20, 1, 2, 2, 1'b0)});
+    check_list("third slot, slot 1", '{record(10, 1, 1, 1, 1'b1)});
     check_list("third slot, slot 3", '{record(40, 1, 3, 4, 1'b0)});
     wait_idle();
     // Slot 4 takes the free bank; slot 5 then closes the older of the two
