@@ -18,7 +18,7 @@ failed=()
 
 steps=(qr_engine_layout qr_engine_signoff gre_top_place gre_top_cts gre_top_route gre_top_eco
   gre_top_slew gre_top_balance gre_top_hold gre_top_power_sources gre_top_signoff
-  own_checks own_checks_fail top_scan scan_shift reset_sim flat_timing handoff)
+  own_checks own_checks_fail top_scan unrouted scan_shift reset_sim flat_timing handoff)
 from=${SIGNOFF_FROM:-qr_engine_layout}
 if [[ " ${steps[*]} " != *" $from "* ]]; then
   echo "SIGNOFF_FROM=$from is not a step: ${steps[*]}"
@@ -116,6 +116,19 @@ step gre_top_signoff signoff run signoff/gre_top.toml -j 13 $bars
 step own_checks make -k own-checks
 step own_checks_fail make -k own-checks-fail
 step top_scan make gre_top-scan-check GRE_TOP_SCAN_ODB=build/gre_top/main/results/asap7/gre_top/hold/6_final.odb
+# Every signal and clock net of both finished databases has a wire (the router
+# reports an open net as no violation); the perturbed copy must fail
+unrouted_check() {
+  local top=build/gre_top/main/results/asap7/gre_top/hold/6_final.odb
+  local part=build/qr_engine/main/results/asap7/qr_engine/eco/6_final.odb
+  openroad -python -exit scripts/check_unrouted.py "$part" &&
+    openroad -python -exit scripts/check_unrouted.py "$top" &&
+    if openroad -python -exit scripts/check_unrouted.py "$top" --perturb; then
+      echo "check_unrouted passed a perturbed database"
+      return 1
+    fi
+}
+step unrouted unrouted_check
 step scan_shift make scan-shift-qr_engine scan-shift-gre_top scan-shift-qr_engine-fails \
   GATE_QR_ENGINE_ODB=build/qr_engine/main/results/asap7/qr_engine/eco/6_final.odb \
   GATE_GRE_TOP_ODB=build/gre_top/main/results/asap7/gre_top/hold/6_final.odb
