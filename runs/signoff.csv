@@ -18,15 +18,15 @@ gre_top,wire_length_um,460020
 qr_engine,bench_group_cycles,650
 qr_engine,bench_sustained_from_ns,1325
 qr_engine,bench_sustained_to_ns,10487
-qr_engine,cell_area_um2,8920.96
+qr_engine,cell_area_um2,9153.67
 qr_engine,core_area_um2,18316
 qr_engine,die_area_um2,18543
 qr_engine,excepted_endpoints,0
 qr_engine,exceptions,2
-qr_engine,hold_slack_ns,0.002167
+qr_engine,hold_slack_ns,0.01436
 qr_engine,period_ns,0.941
-qr_engine,power_mw,45.2965
-qr_engine,setup_slack_ns,0.021002
+qr_engine,power_mw,45.5502
+qr_engine,setup_slack_ns,0.016101
 qr_engine,synth_cells,68017
-qr_engine,timed_endpoints,26050
-qr_engine,wire_length_um,304408
+qr_engine,timed_endpoints,26042
+qr_engine,wire_length_um,307156
