@@ -2,9 +2,9 @@
 
 The partition stand-in returns the low 20 bits of the noise field as the rate,
 bit 28 as the floor event and bits 27:24 as saturations, so the model's group
-evaluation is replaced by the same rule. A list's release is taken from the
-log, and a new slot whose header came within a few cycles of a release is
-reported as undecided rather than checked.
+evaluation is replaced by the same rule. Which slot closes as incomplete
+depends on the order of the headers alone, so the model reads the accepted
+beats only; every list on the log must be one that the model closed.
 """
 
 import sys
@@ -13,8 +13,6 @@ import os
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
 
 import top_model  # noqa: E402
-
-RELEASE_CYCLES = 8
 
 
 class StubGroup:
@@ -34,44 +32,8 @@ def stub_evaluate(columns, noise, shift, gid=0, slot=0, padded=False):
 top_model.evaluate_group = stub_evaluate
 
 
-class Undecided(Exception):
-    pass
-
-
-class LoggedModel(top_model.TopModel):
-    """Banks are held from opening until the logged release of their list."""
-
-    def __init__(self):
-        super().__init__()
-        self.held = []
-        self.cycle = 0
-        self.last_release = -1000
-
-    def new_slot(self, number):
-        if len(self.held) == 2:
-            if self.cycle - self.last_release < RELEASE_CYCLES:
-                raise Undecided("cycle %d: new slot next to a release" % self.cycle)
-            opened = [slot for slot in self.held if slot.state == "open"]
-            if opened:
-                older = min(opened, key=lambda slot: slot.occurrence)
-                self.close_slot(older, "forced")
-                self.result.counters["INCOMPLETE"] += 1
-            # The header then waits for the next release, which the log gives
-        slot = top_model.Slot(number, len(self.slots), self.index)
-        self.slots.append(slot)
-        self.held.append(slot)
-        return slot
-
-    def release_number(self, number):
-        for slot in self.held:
-            if slot.state != "open" and slot.number == number:
-                self.held.remove(slot)
-                return slot
-        raise AssertionError("release of slot %d that is not closed" % number)
-
-
 def main(path):
-    model = LoggedModel()
+    model = top_model.TopModel()
     lists = []
     current = []
     counters = {}
@@ -79,16 +41,12 @@ def main(path):
         for line in log:
             fields = line.split()
             if fields[0] == "B":
-                model.cycle = int(fields[1])
                 model.beat(int(fields[2]), int(fields[3]), int(fields[4], 16))
             elif fields[0] == "R":
                 record = int(fields[3], 16)
                 current.append(record)
                 if int(fields[2]):
                     lists.append(current)
-                    number = (current[0] >> 24) & 0xFF
-                    model.release_number(number)
-                    model.last_release = int(fields[1])
                     current = []
             elif fields[0] == "C":
                 counters[int(fields[1])] = int(fields[2])
@@ -120,8 +78,4 @@ def main(path):
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main(sys.argv[1]))
-    except Undecided as reason:
-        print("UNDECIDED:", reason)
-        sys.exit(2)
+    sys.exit(main(sys.argv[1]))

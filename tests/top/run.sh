@@ -15,23 +15,16 @@ verilator --binary --timing --assert --x-initial unique --x-assign unique -Wno-f
 "$out/obj/Vtb_top" +verilator+rand+reset+2 +verilator+seed+7 | tee "$out/run.log"
 grep -q "^PASS" "$out/run.log"
 
-# Random streams against the top model; a seed whose outcome depends on a
-# release in the same few cycles as a new slot is not checked, and said so
-decided=0
+# Random streams against the top model: which slot closes as incomplete
+# depends on the headers' order alone, so every seed is checked
 for seed in $(seq 1 20); do
   latency=$((20 + (seed % 5) * 60))
   "$out/obj/Vtb_top" +random="$out/random_$seed.log" +seed=$seed +groups=150 +stub_latency=$latency > "$out/random_$seed.out"
   if grep -q "rror\|FAIL" "$out/random_$seed.out"; then
     echo "seed $seed: harness error"; exit 1
   fi
-  status=0
-  python3 "$here/check_stream.py" "$out/random_$seed.log" > "$out/random_$seed.check" || status=$?
+  python3 "$here/check_stream.py" "$out/random_$seed.log" > "$out/random_$seed.check" || {
+    cat "$out/random_$seed.check"; echo "seed $seed: FAIL"; exit 1; }
   echo "seed $seed: $(tail -1 "$out/random_$seed.check")"
-  case $status in
-    0) decided=$((decided + 1)) ;;
-    2) ;;
-    *) exit 1 ;;
-  esac
 done
-echo "random streams checked: $decided of 20"
-[ "$decided" -ge 8 ]
+echo "random streams checked: 20 of 20"
