@@ -1,9 +1,10 @@
 // Dispatcher. A good header goes to the next free partition in round-robin
 // order, stamped with the input shift and the pad flag, and its data beats
 // follow to the same partition at least two cycles apart. Each header first
-// finds the sorter bank of its slot, opening one for a new slot or closing an
-// older slot as incomplete and waiting when both banks are held, and every
-// decision is passed on to the collector as one message.
+// finds the sorter bank of its slot, opening one for a new slot, closing the
+// older open slot as incomplete when both banks hold open slots, and waiting
+// while no bank is free; every decision is passed on to the collector as one
+// message.
 module dispatcher (
   input  logic         clk,
   input  logic         rst,
