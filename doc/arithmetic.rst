@@ -174,14 +174,21 @@ and the rounding of the regularization rows to whole stored units
 squared diagonal is near the noise, by at most
 ``|log2(sigma_s^2 / max(X 4^-s, 1))|`` bits each.
 
-The bound holds for groups without saturation whose noise is at least four
-stored units (``sqrt(X) 2^-s >= 4``) and whose stored channel has an rms of 32
-units or more. For them the rate error is at most 0.02 bit per layer, and its
-mean at most 0.002 bit per layer. ``model/accuracy.py`` checks both over
-4,000 random groups. A run of 50,000 groups (seed 29) measured 0.0145 bit
-for the largest error and 0.00086 bit for the mean. Groups outside those
-conditions are not bounded; the same run saw up to 0.64 bit per layer for
-saturated groups at shift 2.
+The bound was measured on independent random columns as
+``model/accuracy.py`` draws them: K from 1 to 8, shift 2 to 5, every I and Q
+component Gaussian with an rms over the channel's 16 x K elements of 32 to
+1,024 stored units, and an SNR of -10 to 40 dB. For the groups among them
+without saturation whose noise is at least four stored units
+(``sqrt(X) 2^-s >= 4``), the error per layer (the group's rate error divided
+by K) is at most 0.02 bit, and its mean at most 0.002 bit.
+``model/accuracy.py`` checks both over 4,000 random groups. A run of 50,000
+groups (seed 29) measured 0.0145 bit for the largest error and 0.00086 bit
+for the mean. Groups outside those conditions are not bounded; the same run
+saw up to 0.64 bit per layer for saturated groups at shift 2. Strongly
+correlated columns are not bounded either and can be rated up to about 0.5
+bit per layer high: two identical columns with I = 30000 + 37 r and
+Q = -15000 + 11 r for rows r = 0 to 15, at shift 2 and X = 256, give 57473
+(28.063 bit) against 27.085, 0.489 bit per layer.
 
 The review case of a first element far above the element range (shift 2,
 column 0 = (16000, 12000, 0, ...), column 1 = (16000, 0, ...), negligible

@@ -153,20 +153,23 @@ rst_core_n      32 clk_core cycles  ch_ready and res_valid are low from   Counte
                                     in flight are lost. Accesses to core  has left reset. The first access is
                                     registers end with a two-cycle ERROR  served normally once STATUS[0] is
                                     and have no effect.                   high.
-rst_fab_n       16 clk_fab cycles   irq is low. ahb_hreadyout is high     A transfer recorded during the reset
-                                    with ahb_hresp OKAY, except while a   ends with the two-cycle ERROR. Core
-                                    transfer recorded during the reset    register values are kept. The first
-                                    waits for its response (held low).    access is served normally once
-                                    The channel and result ports keep     STATUS[0] is high.
+rst_fab_n       16 clk_fab cycles   irq is low. ahb_hreadyout is high     Core register values are kept. The
+                                    with ahb_hresp OKAY. An address       first access is served normally
+                                    phase taken in the reset is answered  once STATUS[0] is high.
+                                    at once, inside the reset, with the
+                                    two-cycle ERROR and has no effect.
+                                    The channel and result ports keep
                                     running.
 ==============  ==================  ====================================  ====================================
 
 The fab domain is in reset from the third clk_fab edge after rst_fab_n falls
 to the second edge after it rises. An address phase that selects the slave
-in that time is recorded and answered with ERROR once the reset ends, so it
-is never lost or answered OKAY. Interface, section "Resets", gives the
-response at every edge and the case of a transfer under way when the pin
-falls.
+at an edge in that time gives the first ERROR cycle (ahb_hreadyout low,
+ahb_hresp ERROR) after that edge and the second (ahb_hreadyout high,
+ahb_hresp ERROR) after the next, so it is never lost or answered OKAY;
+otherwise ahb_hreadyout stays high with OKAY in the reset, as the AHB-Lite
+protocol asks. Interface, section "Resets", gives the response at every edge
+and the case of a transfer under way when the pin falls.
 
 Port timing
 -----------

@@ -34,7 +34,10 @@ ahb_hrdata[31:0]   out   clk_fab   read data
 ahb_hreadyout      out   clk_fab   slave ready
 ahb_hresp          out   clk_fab   0 OKAY, 1 ERROR
 irq                out   clk_fab   level interrupt, high while any enabled
-                                   status bit is set
+                                   status bit is set; follows a change of
+                                   IRQ_STATUS or IRQ_EN after one clk_core
+                                   cycle and three clk_fab edges, within
+                                   4.5 clk_fab cycles
 scan_en            in              scan shift enable
 scan_in[16:0]      in              scan chain inputs
 scan_out[16:0]     out             scan chain outputs
@@ -89,7 +92,8 @@ The receiver checks each header and counts the data beats.
 Case                             Outcome
 ===============================  ==============================================
 K = 0 or K > 8                   The header and every beat up to the next
-                                 header or ch_last are dropped. BAD_HEADER
+                                 header, or up to and including the beat
+                                 with ch_last, are dropped. BAD_HEADER
                                  counts one. lastg still counts for the slot,
                                  which is opened by this header if needed.
 ch_last before beat 4K           The group is padded with zero beats to 4K
@@ -101,8 +105,9 @@ header with ch_last high         All 4K data beats are missing: padded as
                                  above.
 beat 4K without ch_last          The group ends at beat 4K as usual and
                                  nothing is counted.
-more than 4K data beats          The extra beats up to ch_last are dropped.
-                                 EXTRA_BEATS counts each one.
+more than 4K data beats          The extra beats, up to and including the
+                                 beat with ch_last, are dropped. EXTRA_BEATS
+                                 counts each one.
 data beat outside a group        Dropped. EXTRA_BEATS counts it. Beats
                                  dropped behind a bad header are not
                                  counted.
@@ -130,9 +135,10 @@ beat, with res_last on the last record.
 
 The sorter has two banks, each a sorted list of up to 16 records. A bank is
 held by its slot from the slot's opening until the slot's last record is
-accepted on the result port. A header that opens a slot when no bank is free is taken
-into the receiver and waits there, with ch_ready low, until a bank is free. It waits at most until the oldest slot's groups have finished
-and its list has been accepted.
+accepted on the result port. A header that opens a slot when no bank is free
+is taken into the receiver and waits there, with ch_ready low, and no later
+beat is taken until a bank is free. It waits at most until the older closed
+slot's groups have finished and its list has been accepted.
 
 Headers that fail the check still open and close slots as above, since their
 slot number and lastg are taken.
@@ -144,6 +150,13 @@ res_last.
 Lists are sent in the order in which they become ready. The sorted order is
 rate descending, and equal rates go to the lower group id. Equal rates and
 group ids are both kept, in arrival order.
+
+Results that leave their partitions within 8 clk_core cycles of each other
+reach the sorter in the order of the collector's round robin over the eight
+partitions, which the ports do not show. The order of two lists whose last
+results leave within 8 cycles of each other, and of equal records (same rate
+and group id) from two partitions within 8 cycles, is therefore free.
+Results further apart reach the sorter in the order in which they leave.
 
 Result record:
 
@@ -170,12 +183,17 @@ alike, so one set of port budgets serves all eight instances.
 Port               Dir   Use
 =================  ====  ======================================================
 clk_core           in    core clock
-rst_core_n         in    synchronous reset, active low
+rst_core_n         in    synchronous reset, active low, low for at least 32
+                         clk_core cycles; a header may reach the input
+                         register from the fourth clk_core edge after it
+                         rises
 grp_valid          in    beat valid on the shared group bus
 grp_first          in    header beat
 grp_last           in    last beat of the group
 grp_data[127:0]    in    header or four elements
-grp_credit         out   one-cycle pulse: the partition can take a new group
+grp_credit         out   one-cycle pulse: the partition can take a new group;
+                         it pulses only after the previous group's result
+                         has left on rate_valid
 rate_valid         out   one-cycle pulse: rate_data holds a result
 rate_ready         in    the collector can take a result
 rate_data[51:0]    out   result, see below
@@ -188,7 +206,8 @@ scan_out[1:0]      out   scan chain outputs
 =================  ====  ======================================================
 
 Group bus header beat: bits 60:0 as on the channel port, bit 61 the pad flag,
-bits 63:62 the input shift less 2, stamped by the dispatcher. The header
+bits 63:62 the input shift less 2, stamped by the dispatcher; bits 127:64 are
+ignored. The header
 leaves the hub before the receiver can know that its group will be cut
 short, so bit 61 is set only where the header beat itself carries ch_last.
 For a group cut short later the dispatcher tells the collector, which treats
@@ -223,7 +242,8 @@ partitions, of the mean cycles per group between two counter snapshots
 (CYCLES and GROUPSp), the first taken after every partition has finished its
 first group, while the channel input never runs dry. It includes the
 partition's load, its computation, the credit's return and the dispatch of
-the next group.
+the next group: 7 clk_core cycles from a grp_credit pulse to the next header
+in the partition's input register.
 
 Registers
 ---------
@@ -240,7 +260,8 @@ Offset   Name         Clock  Access  Fields
 =======  ===========  =====  ======  ===========================================
 0x000    ID           fab    RO      32'h4752_4501
 0x004    STATUS       fab    RO      [0] core ready (core domain out of reset,
-                                     synchronized)
+                                     synchronized); not cleared by the fab
+                                     reset
 0x008    SHIFT        core   RW      [2:0] input shift, 2 to 5, reset 5. A
                                      write whose bits [2:0] hold another
                                      value is ignored.
@@ -266,8 +287,11 @@ Offset   Name         Clock  Access  Fields
 =======  ===========  =====  ======  ===========================================
 
 Every counter is 32 bits (the cycle counter 48) on clk_core, wraps, and is
-cleared by the core reset. The cycle counter counts every clk_core cycle out
-of reset. A register write takes effect for groups dispatched after the
+cleared by the core reset. The cycle counter counts every clk_core edge from
+the fourth after rst_core_n rises. The snapshot registers (0x100 to 0x13C)
+reset to 0. FLOOR counts a group once its partition has the header's X, and
+SATURATION counts each component when it is stored, so a group whose beats
+stop coming may already be counted. A register write takes effect for groups dispatched after the
 write's data phase ends; a group already in flight keeps the shift stamped in
 its header.
 
@@ -290,18 +314,31 @@ Reset           Minimum low time      What it does
 rst_core_n      32 clk_core cycles    Clears the core domain: the receiver,
                                       dispatcher, partitions, collector,
                                       sorter, counters and core registers.
-                                      ch_ready and res_valid are low from the
-                                      third clk_core edge after the pin falls
-                                      until the domain has left reset. A group
-                                      or list in flight is lost. The fab side
-                                      sees STATUS[0] fall, answers core
-                                      accesses with ERROR, and resets its half
-                                      of the handshake.
+                                      ch_ready and res_valid are low after
+                                      every clk_core edge from the third
+                                      after the pin falls to the third after
+                                      it rises; ch_ready may rise at the
+                                      fourth. A group or list in flight is
+                                      lost. The fab side sees STATUS[0] fall,
+                                      answers core accesses with ERROR, and
+                                      resets its half of the handshake. An
+                                      access to a core register whose data
+                                      phase is under way when the pin falls
+                                      ends with OKAY or ERROR, with undefined
+                                      read data, and every core register
+                                      holds its reset value after the reset.
 rst_fab_n       16 clk_fab cycles     Clears the fab domain (the AHB slave and
                                       its half of the handshake). The core
                                       side drops any request in progress and
                                       keeps every register value. irq is low.
 ==============  ====================  ==========================================
+
+The core domain is in reset from the fourth clk_core edge after rst_core_n
+falls to the seventh edge after it rises, both included, with edges counted
+as for the fab reset below: the top's registers from the fourth edge after
+the fall to the third after the rise, and the partitions, five register
+stages further on, from the eighth edge after the fall to the seventh after
+the rise.
 
 The core minimum covers the two synchronizer stages, the reset pipeline to
 the farthest partition and two edges of every gated clock, plus the three fab
