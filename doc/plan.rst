@@ -669,8 +669,11 @@ alike, so one budget serves all eight instances. The partition's budgets are
 not fixed by the specification. We set them first from the worst placed
 context, which is u_qr_4 and u_qr_5, by placing the top with the
 partition's abstract. We then rebudget once from flat timing with extracted
-parasitics. The Rebudget record lists each port's flat slack for each
-instance, before and after, with the reason.
+parasitics. The budgets in use were proposed from run grt, in which only the
+partition was extracted and the top was a global-route estimate; the
+rebudget from flat timing with both levels extracted has not been made. The
+Rebudget record lists each port's flat slack for each instance, before and
+after, with the reason.
 
 Flat timing reads the final netlist and parasitics of both levels, each
 partition instance with its own ``read_spef -path``. It times setup at SS
