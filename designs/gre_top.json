@@ -28,7 +28,6 @@
       "+test=slots +seed=4",
       "+test=backpressure +seed=5",
       "+test=bankwait +seed=12",
-      "+test=bankwait_stall +seed=13",
       "+test=registers +seed=6",
       "+test=malformed +seed=7",
       "+test=reset_core +seed=8",

@@ -1258,16 +1258,19 @@ module gre_tb;
   // slot waits for a bank and closes nothing (interface specification, Slots and result lists).
   // The case's headers: slot 10 (K = 8, lastg), slot 11 (K = 1), slot 12 (K = 1, lastg), slot 11
   // (K = 1, lastg). Slot 12's header comes while slot 10 still holds its bank: its group still
-  // computing, or with stall set, its list waiting at the port with res_ready low.
-  task automatic test_bankwait(input bit stall);
+  // computing, or with stall set, its list waiting at the port with res_ready low; slot_offset
+  // renumbers the slots.
+  task automatic bankwait_form(input bit stall, input int slot_offset);
     int third;
     int fourth;
     int headers;
     longint accepted;
     longint start;
+    int lists_before;
     gap_percent = 0;
     ready_mode = stall ? READY_LOW : READY_HIGH;
-    load_case("bankwait", 0);
+    lists_before = lists_received;
+    load_case("bankwait", slot_offset);
     set_shift(case_shift);
     headers = 0;
     third = -1;
@@ -1294,10 +1297,11 @@ module gre_tb;
       while (!res_valid && core_cycle - start < 4000)
         @(posedge clk_core);
       if (!res_valid)
-        fail("slot 10's list never reached the port");
+        fail($sformatf("slot %0d's list never reached the port", 10 + slot_offset));
       repeat (50) @(posedge clk_core);
-    end else if (res_valid || lists_received != 0)
-      fail("bench error: slot 10's group finished before slot 12's header was sent");
+    end else if (res_valid || lists_received != lists_before)
+      fail($sformatf("bench error: slot %0d's group finished before slot %0d's header was sent", 10 + slot_offset,
+                     12 + slot_offset));
 
     // Slot 12's header is taken into the receiver and waits there for slot 10's bank, with ch_ready
     // low; its first data beat is taken once slot 10's list has been accepted
@@ -1307,20 +1311,27 @@ module gre_tb;
     if (stall) begin
       repeat (200) @(posedge clk_core);
       if (beats_accepted > accepted + 1)
-        fail($sformatf("%0d beats of slot 12 were taken while both banks were held", beats_accepted - accepted));
+        fail($sformatf("%0d beats of slot %0d were taken while both banks were held", beats_accepted - accepted,
+                       12 + slot_offset));
       ready_mode = READY_HIGH;
     end
     while (beats_accepted < accepted + 2)
       @(posedge clk_core);
-    if (lists_at_beat[accepted + 1] != 1)
-      fail($sformatf("slot 12's first data beat was taken with %0d lists received, expected slot 10's alone",
-                     lists_at_beat[accepted + 1]));
+    if (lists_at_beat[accepted + 1] != lists_before + 1)
+      fail($sformatf("slot %0d's first data beat was taken with %0d lists received, expected slot %0d's alone",
+                     12 + slot_offset, lists_at_beat[accepted + 1] - lists_before, 10 + slot_offset));
 
     // Slot 11's last group
     for (int i = fourth; i < case_beats.size(); i++)
       send_queue.push_back(case_beats[i]);
     wait_lists(stall ? "bankwait with res_ready low" : "bankwait", 20000);
     check_counters(stall ? "bankwait with res_ready low" : "bankwait");
+  endtask
+
+  // Both forms, the second with slots 20 to 22
+  task automatic test_bankwait();
+    bankwait_form(1'b0, 0);
+    bankwait_form(1'b1, 10);
   endtask
 
   task automatic test_registers();
@@ -1875,8 +1886,7 @@ module gre_tb;
       "sigma":        test_sigma();
       "slots":        test_cases("slots", 20, 90);
       "backpressure": test_backpressure();
-      "bankwait":       test_bankwait(1'b0);
-      "bankwait_stall": test_bankwait(1'b1);
+      "bankwait":     test_bankwait();
       "registers":    test_registers();
       "malformed":    test_malformed();
       "reset_core":   test_reset_core();
