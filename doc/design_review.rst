@@ -6,7 +6,9 @@ through it, and a second reading found R-1 to R-6. The revised top clock
 distribution was reviewed before it was built (DR-15 to DR-18), and a
 reading of the first routed top found C-1 to C-7, run clean1 C-8 and run
 main4 C-9. The plan of release 1.1, the hold-cell recovery, was reviewed
-before it was built (DR-19 to DR-23). Each row gives the failing case, its severity, the fix now in the specification or the reason
+before it was built (DR-19 to DR-23). Release 1.1 was not finished: its flow runs at
+commit 2f0ebbc, the current flow is release 1.0.1's, and rows DR-19 to
+DR-23 record that work. Each row gives the failing case, its severity, the fix now in the specification or the reason
 for none, and the test or run that covers it.
 
 .. list-table::

@@ -336,7 +336,7 @@ rst_fab_n       16 clk_fab cycles     Clears the fab domain (the AHB slave and
 The core domain is in reset from the fourth clk_core edge after rst_core_n
 falls to the seventh edge after it rises, both included, with edges counted
 as for the fab reset below: the top's registers from the fourth edge after
-the fall to the third after the rise, and the partitions, five register
+the fall to the third after the rise, and the partitions, four register
 stages further on, from the eighth edge after the fall to the seventh after
 the rise.
 

@@ -155,6 +155,14 @@ flat       r11c     both levels     -25.4     -675.4    +2.9       .         .  
                                                                                       endpoints miss at SS; FF hold +2.9
 gre_top    touch    trial repair    -0.7      .         .          .         .        r11c's hold variant + 8 cells: slew pin
                                                                                       gone, --only slack,electrical,clocks
+qr_engine  clean15  GDS, signoff    +16.1     0         +14.4      .         0        **PASS** (28; 29 with --release), release
+                                                                                           1.0's layout and figures (runs/clean15.rst)
+gre_top    clean15  global route    +0.5      .         +23.8      0         .        the dispatcher repair; 6.52% of the
+                                                                                           resources
+gre_top    clean15  detailed route  .         .         .          0         0        8 passes, 40 min on 10 threads
+gre_top    clean15  ECO routed      -9.5      .         -13.7      .         728      152 cells changed; DRT-1231 twice, the
+                                    before                                                 third start stuck at 728 (cross channel)
+gre_top    clean15  hold stage      .         .         .          .         728      FAIL: RSZ-0074; not signed off
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Runs main54 rebuild both levels from a clean build folder on the partition
@@ -180,6 +188,7 @@ as main.
 
 Records:
 
+* `Run clean15: the dispatcher repair laid out by release 1.0.1's flow <clean15.rst>`_
 * `gre_top: run r11, release 1.1's top (placement and a first tree) <gre_top_r11.rst>`_
 * `qr_engine: release 1.1's hold-cell recovery (runs trial and r11) <qr_engine_r11.rst>`_
 * `Run clean13: the top's scan shift bench build races <clean13.rst>`_
