@@ -58,6 +58,16 @@ trials left their markers too (runs/gre_top_main4.rst). Release 1.0's ECO
 stage had routed to 0 in 8 passes (runs/clean12.rst) on a placement that
 the RTL change has since moved.
 
+.. image:: gre_top_clean15_eco_markers.png
+   :width: 600
+
+*The ECO stage's 728 markers on run clean15's ECO database (red, shorts in
+magenta) over the die and the eight partitions (grey); made by
+``openroad -python -exit scripts/marker_picture.py`` from the database and
+build/gre_top/main/reports/asap7/gre_top/eco/5_4_eco_drc.rpt. They sit in
+the cross channel between u_qr_0 and u_qr_2 and at its mouth by the hub,
+and down spine A.*
+
 The ECO stage passes whatever violations its router leaves: flow/eco/eco.tcl
 writes the database after the router's last pass. Release 1.1's flow had
 added a step that routes every net of a marker again and fails when markers
