@@ -70,7 +70,11 @@ gre_top-final:
 # ECO on the routed top in the flow variant eco: nets named as an instance renamed
 # (flow/eco/net_names.tcl), the last misses repaired against extracted parasitics
 # and the partition's final views (flow/eco/eco.tcl), the changed cells' nets and
-# their neighbours' nets routed again, then the finish stage and GDS.
+# their neighbours' nets routed again, then the finish stage and GDS. The
+# router writes its database whatever markers it leaves (728 on run clean15),
+# so with the full router every net of a marker is routed again around its old
+# shapes, at most three times, and the stage fails if markers remain
+# (flow/eco/droute_markers.tcl).
 # GRE_TOP_ECO_ROUTE=held routes the changed cells' nets alone with every other
 # wire held (flow/eco/route_changed.tcl) and checks that the held wires are
 # unchanged; on run main54 it left 61 violations against held wires, so the full
@@ -101,6 +105,9 @@ gre_top-eco:
 	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(GRE_TOP_ECO_SETUP_MARGIN) \
 	  ECO_ROUTE_CHANGED=$(if $(filter held,$(GRE_TOP_ECO_ROUTE)),1,0) ECO_REPAIR_ON_MISS=1 \
 	  ECO_DROUTE_END_ITER=$(GRE_TOP_ECO_DROUTE_ITER)
+ifneq ($(GRE_TOP_ECO_ROUTE),held)
+	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/droute_markers.tcl RUN_LOG_NAME_STEM=5_4_droute_markers
+endif
 ifeq ($(GRE_TOP_ECO_ROUTE),held)
 	rm -f $(GRE_TOP_ECO)/5_4_eco_released.txt $(GRE_TOP_ECO)/5_4_eco_release.odb
 	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
