@@ -68,10 +68,27 @@ build/gre_top/main/reports/asap7/gre_top/eco/5_4_eco_drc.rpt. They sit in
 the cross channel between u_qr_0 and u_qr_2 and at its mouth by the hub,
 and down spine A.*
 
-The ECO stage passes whatever violations its router leaves: flow/eco/eco.tcl
+The ECO stage passed whatever violations its router left: flow/eco/eco.tcl
 writes the database after the router's last pass. Release 1.1's flow had
-added a step that routes every net of a marker again and fails when markers
-remain (flow/eco/droute_markers.tcl, commit 42d6869).
+added a step that routes every net of a marker again around its old shapes
+and fails when markers remain after three such routings
+(flow/eco/droute_markers.tcl, commit 42d6869).
+
+Marker rerouting by hand
+------------------------
+
+flow/eco/droute_markers.tcl on a copy of the ECO database and its report
+(flow variant ecofix, the ORFS ``run`` target with the stage's settings,
+14 threads), after the chain was stopped: round 1 released the 447 signal
+and clock nets named in the 728 markers and routed them again with every
+other wire in place, 5,942, 926, 546, 237, 144, 31, 11, 9, 9, 1 and 1
+violations in 40 minutes (the first pass 16 of them); the one left was an
+M3 spacing between u_collector/_3178_ and VSS at (257.5, 220.3) um. Round
+2 routed that net again; it had not ended when the session's runs stopped,
+so no database of this run is free of markers, and its slew, balance and
+hold stages, the top's sign-off and the flat run were not run on one. The
+step now follows the ECO's router in the top's ECO stage (commit c6b485e),
+so the stage fails when markers remain.
 
 Local CI
 --------

@@ -163,6 +163,8 @@ gre_top    clean15  detailed route  .         .         .          0         0  
 gre_top    clean15  ECO routed      -9.5      .         -13.7      .         728      152 cells changed; DRT-1231 twice, the
                                     before                                                 third start stuck at 728 (cross channel)
 gre_top    clean15  hold stage      .         .         .          .         728      FAIL: RSZ-0074; not signed off
+gre_top    ecofix   marker reroute  .         .         .          .         1        droute_markers.tcl on clean15's ECO
+                                                                                           database: 447 nets, 728 to 1 in round 1
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Runs main54 rebuild both levels from a clean build folder on the partition
