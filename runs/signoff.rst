@@ -192,6 +192,9 @@ run clean12: sign-off and ``--release`` trial,     8.3 to 11.2 s, 2 of 2
 cores of its own
 ``--only mutants`` on commit 961a8cd, 4 cores of   8.1 s, 2 of 2, with signoff's note that
 its own beside the top's routing on 11             nothing failed under the row
+run clean15 (commit 639e8fb): sign-off and         8.4 to 9.6 s, 2 of 2, nothing failed under
+``--release`` run, 4 cores of their own; local     the row
+``.ci/run`` on 3 cores of its own
 =================================================  ===========================================
 
 qr_engine
