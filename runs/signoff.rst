@@ -194,7 +194,8 @@ cores of its own
 its own beside the top's routing on 11             nothing failed under the row
 run clean15 (commit 639e8fb): sign-off and         8.4 to 9.6 s, 2 of 2, nothing failed under
 ``--release`` run, 4 cores of their own; local     the row
-``.ci/run`` on 3 cores of its own
+``.ci/run`` pinned to 3 cores that the top's
+build could use too
 =================================================  ===========================================
 
 qr_engine
