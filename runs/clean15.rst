@@ -10,7 +10,8 @@ a428248, whose partition inputs (RTL, constraints, flow and Makefile) are
 byte for byte those of 639e8fb; the clone was then moved to 639e8fb and
 ``SIGNOFF_FROM=qr_engine_signoff make signoff`` went on from the
 partition's sign-off, keeping its layout. A local ``.ci/run`` on a clean
-clone of 639e8fb ran beside it on 3 cores of its own.
+clone of 639e8fb ran beside it, pinned to 3 cores that the top's build could
+use too.
 
 ===================== ======== ==================================================
 Step                  Time     Outcome
