@@ -752,8 +752,8 @@ slots           A third slot waiting for a bank, a slot of 20 groups, and
 backpressure    res_ready held low at random and for long stretches.
 bankwait        A new slot's header while a closed slot still holds its
                 bank and one slot is open: it waits and closes nothing, with
-                res_ready high and, as bankwait_stall, with res_ready low
-                until the closed slot's list waits at the port.
+                res_ready high, then with res_ready low until the closed
+                slot's list waits at the port.
 registers       Every register across the crossing, the snapshot, the
                 interrupt, and SHIFT written while groups are in flight.
 malformed       Bad ``K``, short, cut and long groups, beats outside a
