@@ -85,9 +85,14 @@ and clock nets named in the 728 markers and routed them again with every
 other wire in place, 5,942, 926, 546, 237, 144, 31, 11, 9, 9, 1 and 1
 violations in 40 minutes (the first pass 16 of them); the one left was an
 M3 spacing between u_collector/_3178_ and VSS at (257.5, 220.3) um. Round
-2 routed that net again; it had not ended when the session's runs stopped,
-so no database of this run is free of markers, and its slew, balance and
-hold stages, the top's sign-off and the flat run were not run on one. The
+2 routed that net again (15, 3, 3, 2, 2, 1, 1, 1, 1) and left the same
+marker, since the net's guides follow its old shapes past the VSS rail;
+round 3 was running when the session's runs stopped, and the step fails
+after it if the marker stays. No database of this run is free of markers,
+so its slew, balance and hold stages, the top's sign-off and the flat run
+were not run on one. A marker against a supply rail needs the net's guides
+moved off the rail, or the cell's pin reached another way, which the step
+does not do. The
 step now follows the ECO's router in the top's ECO stage (commit c6b485e),
 so the stage fails when markers remain.
 

@@ -164,7 +164,8 @@ gre_top    clean15  ECO routed      -9.5      .         -13.7      .         728
                                     before                                                 third start stuck at 728 (cross channel)
 gre_top    clean15  hold stage      .         .         .          .         728      FAIL: RSZ-0074; not signed off
 gre_top    ecofix   marker reroute  .         .         .          .         1        droute_markers.tcl on clean15's ECO
-                                                                                           database: 447 nets, 728 to 1 in round 1
+                                                                                           database: 447 nets, 728 to 1 in round 1;
+                                                                                           round 2 left the same M3 spacing to VSS
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Runs main54 rebuild both levels from a clean build folder on the partition
