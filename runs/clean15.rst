@@ -86,7 +86,8 @@ other wire in place, 5,942, 926, 546, 237, 144, 31, 11, 9, 9, 1 and 1
 violations in 40 minutes (the first pass 16 of them); the one left was an
 M3 spacing between u_collector/_3178_ and VSS at (257.5, 220.3) um. Round
 2 routed that net again (15, 3, 3, 2, 2, 1, 1, 1, 1) and left the same
-marker, since the net's guides follow its old shapes past the VSS rail;
+marker; the step draws the net's guides around its old shapes, which
+probably keeps it beside the rail (a reading of the script, not tested);
 round 3 was running when the session's runs stopped, and the step fails
 after it if the marker stays. No database of this run is free of markers,
 so its slew, balance and hold stages, the top's sign-off and the flat run
