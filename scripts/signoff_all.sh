@@ -17,7 +17,7 @@ mkdir -p "$WORK"
 failed=()
 
 steps=(qr_engine_layout qr_engine_signoff gre_top_place gre_top_cts gre_top_route gre_top_eco
-  gre_top_slew gre_top_balance gre_top_hold gre_top_power_sources gre_top_signoff
+  gre_top_eco_markers gre_top_slew gre_top_balance gre_top_hold gre_top_power_sources gre_top_signoff
   own_checks own_checks_fail top_scan unrouted scan_shift reset_sim flat_timing handoff)
 from=${SIGNOFF_FROM:-qr_engine_layout}
 if [[ " ${steps[*]} " != *" $from "* ]]; then
@@ -88,14 +88,16 @@ fi
 top_step gre_top_place taskset -c "$top_cpus" make gre_top-place GRE_TOP_CORES=4
 
 # The top goes on from its routed database through the ECO stage (repair,
-# routing, the M8/M9 mesh), then the slew stage (the last slew misses, routed
+# routing; then, as a step of its own, the nets of the router's markers routed
+# again and the M8/M9 mesh), then the slew stage (the last slew misses, routed
 # with every other wire held), the balance stage (the late taps' chains set
 # again on extracted parasitics) and the hold stage; only the hold stage's
 # database is finished and streamed, since each stage starts from the previous
 # one's routed database
 top_step gre_top_cts taskset -c "$top_cpus" make gre_top-cts GRE_TOP_CORES=6
 top_step gre_top_route taskset -c "$top_cpus" make gre_top-route GRE_TOP_CORES=10
-top_step gre_top_eco taskset -c "$top_cpus" make gre_top-eco GRE_TOP_CORES=10 GRE_TOP_STAGE_FINISH=0
+top_step gre_top_eco taskset -c "$top_cpus" make gre_top-eco GRE_TOP_CORES=10 GRE_TOP_STAGE_FINISH=0 GRE_TOP_ECO_MARKERS=0
+top_step gre_top_eco_markers taskset -c "$top_cpus" make gre_top-eco-markers GRE_TOP_CORES=10 GRE_TOP_STAGE_FINISH=0
 top_step gre_top_slew taskset -c "$top_cpus" make gre_top-slew GRE_TOP_CORES=10 GRE_TOP_STAGE_FINISH=0
 top_step gre_top_balance taskset -c "$top_cpus" make gre_top-balance GRE_TOP_CORES=10 GRE_TOP_STAGE_FINISH=0
 top_step gre_top_hold taskset -c "$top_cpus" make gre_top-hold GRE_TOP_CORES=10

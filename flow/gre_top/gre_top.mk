@@ -23,7 +23,7 @@ GRE_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 	WORK_HOME=$(GRE_TOP_WORK) NUM_CORES=$(GRE_TOP_CORES) QR_ENGINE_VIEWS=$(QR_ENGINE_VIEWS) \
 	DONT_USE_CELLS="$(GRE_TOP_DONT_USE)"
 
-.PHONY: gre_top-synth gre_top-floorplan gre_top-place gre_top-cts gre_top-route gre_top-spread gre_top-grt-check gre_top-droute gre_top-final gre_top-eco gre_top-mesh \
+.PHONY: gre_top-synth gre_top-floorplan gre_top-place gre_top-cts gre_top-route gre_top-spread gre_top-grt-check gre_top-droute gre_top-final gre_top-eco gre_top-eco-markers gre_top-mesh \
 	gre_top-slew gre_top-balance gre_top-hold gre_top-early gre_top-floorplan-check gre_top-power-sources gre_top-signoff gre_top-picture gre_top-region-picture \
 	gre_top-placed-timing gre_top-scan-check gre_top-clock-record
 
@@ -87,6 +87,7 @@ GRE_TOP_STAGE_FINISH ?= 1
 # GRE_TOP_ECO_VARIANT names the flow variant, so that a trial keeps the last ECO variant
 GRE_TOP_ECO_VARIANT ?= eco
 GRE_TOP_ECO = $(GRE_TOP_WORK)/results/asap7/gre_top/$(GRE_TOP_ECO_VARIANT)
+GRE_TOP_ECO_REPORTS = $(GRE_TOP_WORK)/reports/asap7/gre_top/$(GRE_TOP_ECO_VARIANT)
 GRE_TOP_ECO_HOLD_MARGIN ?= 5
 # Hold repair keeps this much setup slack: at 0, the fifth trial's hold buffers on
 # the res_ready paths took u_res_tx's result registers to -72 ps once routed
@@ -95,6 +96,8 @@ GRE_TOP_ECO_ROUTE ?= full
 # Passes of the ECO's detailed routing: on run trunk1 the violations stayed at
 # 577 from the fourteenth pass to the sixty-fourth (50 minutes)
 GRE_TOP_ECO_DROUTE_ITER ?= 20
+# make signoff runs the marker step as a step of its own (GRE_TOP_ECO_MARKERS=0)
+GRE_TOP_ECO_MARKERS ?= 1
 gre_top-eco:
 	mkdir -p $(GRE_TOP_ECO)
 	cp $(GRE_TOP_RESULTS)/5_route.odb $(GRE_TOP_ECO)/5_3_routed.odb
@@ -106,9 +109,12 @@ gre_top-eco:
 	  ECO_ROUTE_CHANGED=$(if $(filter held,$(GRE_TOP_ECO_ROUTE)),1,0) ECO_REPAIR_ON_MISS=1 \
 	  ECO_DROUTE_END_ITER=$(GRE_TOP_ECO_DROUTE_ITER)
 ifneq ($(GRE_TOP_ECO_ROUTE),held)
-	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/droute_markers.tcl RUN_LOG_NAME_STEM=5_4_droute_markers
-endif
-ifeq ($(GRE_TOP_ECO_ROUTE),held)
+	cp $(GRE_TOP_ECO)/5_route.odb $(GRE_TOP_ECO)/5_4_eco.odb
+	rm -f $(GRE_TOP_ECO_REPORTS)/5_4_eco_drc_router.rpt
+	if [ -f $(GRE_TOP_ECO_REPORTS)/5_4_eco_drc.rpt ]; then \
+	  cp $(GRE_TOP_ECO_REPORTS)/5_4_eco_drc.rpt $(GRE_TOP_ECO_REPORTS)/5_4_eco_drc_router.rpt; fi
+	$(if $(filter 1,$(GRE_TOP_ECO_MARKERS)),$(MAKE) --no-print-directory gre_top-eco-markers,@echo "gre_top-eco: marker step left to gre_top-eco-markers")
+else
 	rm -f $(GRE_TOP_ECO)/5_4_eco_released.txt $(GRE_TOP_ECO)/5_4_eco_release.odb
 	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
 	  || $(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_2 \
@@ -120,7 +126,21 @@ ifeq ($(GRE_TOP_ECO_ROUTE),held)
 	  --released $(GRE_TOP_ECO)/5_4_eco_released.txt
 	! openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_ECO)/5_3_routed.odb $(GRE_TOP_ECO)/5_route.odb \
 	  --released $(GRE_TOP_ECO)/5_4_eco_released.txt --perturb
+	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/gre_top/mesh_eco.tcl RUN_LOG_NAME_STEM=5_5_mesh
+	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) do-finish,@echo "gre_top-eco: finish and GDS left out")
+	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) do-gds)
 endif
+
+# The marker step of the ECO stage on its own, from the router's database
+# (5_4_eco.odb) and markers (5_4_eco_drc_router.rpt) that gre_top-eco keeps, so
+# that a change to the marker step runs again from there
+# (SIGNOFF_FROM=gre_top_eco_markers); then the mesh, finish and GDS
+gre_top-eco-markers:
+	cp $(GRE_TOP_ECO)/5_4_eco.odb $(GRE_TOP_ECO)/5_route.odb
+	rm -f $(GRE_TOP_ECO_REPORTS)/5_4_eco_drc.rpt $(GRE_TOP_ECO)/5_4_droute_markers_*.odb
+	if [ -f $(GRE_TOP_ECO_REPORTS)/5_4_eco_drc_router.rpt ]; then \
+	  cp $(GRE_TOP_ECO_REPORTS)/5_4_eco_drc_router.rpt $(GRE_TOP_ECO_REPORTS)/5_4_eco_drc.rpt; fi
+	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/droute_markers.tcl RUN_LOG_NAME_STEM=5_4_droute_markers
 	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/gre_top/mesh_eco.tcl RUN_LOG_NAME_STEM=5_5_mesh
 	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) do-finish,@echo "gre_top-eco: finish and GDS left out")
 	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) do-gds)
