@@ -73,8 +73,10 @@ gre_top-final:
 # their neighbours' nets routed again, then the finish stage and GDS. The
 # router writes its database whatever markers it leaves (728 on run clean15),
 # so with the full router every net of a marker is routed again around its old
-# shapes, at most three times, and the stage fails if markers remain
-# (flow/eco/droute_markers.tcl).
+# shapes, in up to four rounds, the later ones with the neighbours' nets
+# (flow/eco/droute_markers.tcl); the stage fails if markers remain, except
+# those that a round left exactly as they were after routing their nets again,
+# which are listed and left to sign-off's DRC.
 # GRE_TOP_ECO_ROUTE=held routes the changed cells' nets alone with every other
 # wire held (flow/eco/route_changed.tcl) and checks that the held wires are
 # unchanged; on run main54 it left 61 violations against held wires, so the full
@@ -135,12 +137,21 @@ endif
 # (5_4_eco.odb) and markers (5_4_eco_drc_router.rpt) that gre_top-eco keeps, so
 # that a change to the marker step runs again from there
 # (SIGNOFF_FROM=gre_top_eco_markers); then the mesh, finish and GDS
+# GRE_TOP_ECO_MARKERS_FROM=N goes on from round N-1's kept database, markers and
+# released nets (ECO_MARKERS_FROM_ROUND in flow/eco/droute_markers.tcl).
+GRE_TOP_ECO_MARKERS_FROM ?=
 gre_top-eco-markers:
+ifeq ($(GRE_TOP_ECO_MARKERS_FROM),)
 	cp $(GRE_TOP_ECO)/5_4_eco.odb $(GRE_TOP_ECO)/5_route.odb
-	rm -f $(GRE_TOP_ECO_REPORTS)/5_4_eco_drc.rpt $(GRE_TOP_ECO)/5_4_droute_markers_*.odb
+	rm -f $(GRE_TOP_ECO_REPORTS)/5_4_eco_drc.rpt $(GRE_TOP_ECO)/5_4_droute_markers_*.odb \
+	  $(GRE_TOP_ECO_REPORTS)/5_4_droute_markers_*.rpt $(GRE_TOP_ECO_REPORTS)/5_4_droute_markers_*.nets
 	if [ -f $(GRE_TOP_ECO_REPORTS)/5_4_eco_drc_router.rpt ]; then \
 	  cp $(GRE_TOP_ECO_REPORTS)/5_4_eco_drc_router.rpt $(GRE_TOP_ECO_REPORTS)/5_4_eco_drc.rpt; fi
 	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/droute_markers.tcl RUN_LOG_NAME_STEM=5_4_droute_markers
+else
+	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/droute_markers.tcl \
+	  RUN_LOG_NAME_STEM=5_4_droute_markers_from_$(GRE_TOP_ECO_MARKERS_FROM) ECO_MARKERS_FROM_ROUND=$(GRE_TOP_ECO_MARKERS_FROM)
+endif
 	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/gre_top/mesh_eco.tcl RUN_LOG_NAME_STEM=5_5_mesh
 	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) do-finish,@echo "gre_top-eco: finish and GDS left out")
 	$(if $(filter 1,$(GRE_TOP_STAGE_FINISH)),$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) do-gds)
