@@ -166,6 +166,12 @@ gre_top    clean15  hold stage      .         .         .          .         728
 gre_top    ecofix   marker reroute  .         .         .          .         1        droute_markers.tcl on clean15's ECO
                                                                                            database: 447 nets, 728 to 1 in round 1;
                                                                                            round 2 left the same M3 spacing to VSS
+gre_top    clean15m ECO markers     .         .         .          .         1, 5     the marker step on clean15's build: round
+                                                                                           1 left 1 (real), round 2 with 129
+                                                                                           neighbours left 4 and 1 stale
+gre_top    clean15m ECO markers     .         .         .          .         0        round 2 again with 30 passes (ecoa): 0
+                                                                                           in 10 passes; the database used
+FIXME-ROWS
 =========  =======  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Runs main54 rebuild both levels from a clean build folder on the partition
@@ -191,6 +197,7 @@ as main.
 
 Records:
 
+* `Run clean15m: the ECO marker step on run clean15's build <clean15m.rst>`_
 * `Run clean15: the dispatcher repair laid out by release 1.0.1's flow <clean15.rst>`_
 * `gre_top: run r11, release 1.1's top (placement and a first tree) <gre_top_r11.rst>`_
 * `qr_engine: release 1.1's hold-cell recovery (runs trial and r11) <qr_engine_r11.rst>`_

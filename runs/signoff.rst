@@ -196,6 +196,9 @@ run clean15 (commit 639e8fb): sign-off and         8.4 to 9.6 s, 2 of 2, nothing
 ``--release`` run, 4 cores of their own; local     the row
 ``.ci/run`` pinned to 3 cores that the top's
 build could use too
+``--only mutants`` on commit 61be80e, 4 cores of   11.2 and 10.9 s, 2 of 2 (control 14 of 20),
+its own beside the top's marker step on 11 (run    nothing failed under the row
+clean15m)
 =================================================  ===========================================
 
 qr_engine

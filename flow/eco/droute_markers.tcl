@@ -25,6 +25,11 @@
 # released nets are kept as 5_4_droute_markers_ROUND.odb, .rpt and .nets
 # (round 0: the input).
 #
+# The released nets get back the guides that they had before their first
+# round (kept in 5_4_droute_markers_guides.txt), since a later stage's repair
+# estimates a changed net from its global route (flow/eco/eco.tcl): guides
+# drawn around wires are no global route.
+#
 # ECO_MARKERS_FROM_ROUND=N starts at round N from round N-1's kept files, as
 # the step would reach them, when the step was stopped or changed after that
 # round.
@@ -48,6 +53,20 @@ if {$first > 1} {
   file copy -force $report [kept 0 rpt]
 }
 set block [ord::get_db_block]
+source flow/eco/guides.tcl
+
+# Each released net's guides before its first round, name and list a line
+set guides_file [kept guides txt]
+set original {}
+if {$first > 1} {
+  set handle [open $guides_file]
+  while {[gets $handle line] >= 0} {
+    dict set original [lindex $line 0] [lindex $line 1]
+  }
+  close $handle
+} else {
+  close [open $guides_file w]
+}
 
 # A report's markers, each as {type sorted-sources box-line}
 proc read_markers {file} {
@@ -266,6 +285,13 @@ for {set round $first} {1} {incr round} {
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
+    if {![dict exists $original [$net getName]]} {
+      set guides [saved_guides $net]
+      dict set original [$net getName] $guides
+      set handle [open $guides_file a]
+      puts $handle [list [$net getName] $guides]
+      close $handle
+    }
     $net clearGuides
     guides_from_wire $net $margin
     odb::dbWire_destroy [$net getWire]
@@ -283,4 +309,8 @@ for {set round $first} {1} {incr round} {
   file copy -force $report [kept $round rpt]
 }
 
+dict for {name guides} $original {
+  restore_guides [$block findNet $name] $guides
+}
+puts "droute_markers: [dict size $original] released nets got their guides back"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -36,8 +36,15 @@ if {$to_route == 0} {
   exit
 }
 
+# Held nets get their guides back after the routing (flow/eco/guides.tcl):
+# the hold stage's repair estimates a changed net from its global
+# route (flow/eco/eco.tcl), and on run clean15m a net that the slew stage had
+# held without guides stopped it (RSZ-0074, route to 1 of 27 pins).
+source flow/eco/guides.tcl
+
 # Held nets as special nets
 set held {}
+set held_guides {}
 set routed 0
 set shapes 0
 set start [clock seconds]
@@ -82,6 +89,7 @@ foreach net [$block getNets] {
   }
   $wire detach
   $net setSpecial
+  dict set held_guides [$net getName] [saved_guides $net]
   $net clearGuides
   lappend held $net $wire
 }
@@ -109,6 +117,7 @@ foreach {net wire} $held {
   $net destroySWires
   $net clearSpecial
   $wire attach $net
+  restore_guides $net [dict get $held_guides [$net getName]]
 }
 
 set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]

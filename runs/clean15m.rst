@@ -1,0 +1,74 @@
+Run clean15m: the ECO marker step on run clean15's build
+========================================================
+
+Run clean15's build (runs/clean15.rst), kept on the same machine: the
+partition, and the top up to its ECO stage's router, came from commit
+639e8fb, whose inputs to those steps are those of the commits below. The
+ECO stage's router had written its database with 728 markers; the mesh step
+after it found the mesh already at the grid's widths and changed nothing, so
+that database, kept as 5_4_eco.odb with the router's report kept as
+5_4_eco_drc_router.rpt, is the input of the marker step, which is now a step
+of its own (``make gre_top-eco-markers``, make signoff step
+``gre_top_eco_markers``, commit 61be80e).
+
+The marker step
+---------------
+
+``SIGNOFF_FROM=gre_top_eco_markers make signoff`` on commit 61be80e (10
+threads):
+
+* Round 1 released the 447 signal and clock nets of the 728 markers, guides
+  1 um around their old shapes: 5,942, 926, 546, 237, 144, 31, 11, 9, 9, 1
+  and 1 violations in 49 min, the same sequence as on 14 threads in run
+  clean15's trial. The one left: M3 spacing between u_collector/_3178_ and
+  VSS at (257.505, 220.303) um. It is real: on round 1's database the net
+  runs on M3 at x 257.508 to 257.526 um, from y 219.888 to 220.716 um, 3 nm
+  from the M3 pad of a VSS via stack (x 257.415 to 257.505 um), and
+  ``drt::check_drc`` on a box around it reports it.
+* Round 2 released that net and the 128 other signal nets with a wire
+  within 1 um of the marker on M2 to M4, guides 2 um around their old
+  shapes: 2,390, 672, 453, 314, 252, 185, 166, 101, 76 and 5 violations in
+  ten passes (50 min). Four of the five are one end-of-line spacing on M2
+  between u_collector/_2193_ and u_collector/net8354 at (262.43, 215.34)
+  um. The fifth is the same M3 marker at the same box, but no shape of
+  u_collector/_3178_ in the written database comes within 0.148 um of it
+  (its nearest is a V3 via at x 257.317 to 257.357 um), and
+  ``drt::check_drc`` on that box reports nothing: the router's report kept a
+  marker whose wire had moved.
+
+The chain was stopped at the start of round 3. The step now checks each
+marker of a later round again with ``drt::check_drc`` and counts only those
+found again, listing the others as stale (commit 6b7c552), and gives the
+later rounds 30 passes instead of 10. Seen on both sides: the check finds
+the marker on round 1's database and not on round 2's.
+
+Two continuations on the kept files of commit 6b7c552, side by side on 7
+threads each (``make gre_top-eco-markers GRE_TOP_ECO_MARKERS_FROM=N``, flow
+variants ecoa and ecob, each from a copy of the kept database, markers and
+released nets):
+
+===========  ============================  =====================================
+Variant      Start                         Outcome
+===========  ============================  =====================================
+ecoa         round 2 from round 1's        the 1 marker found again; 129 nets
+             database, 30 passes (the      released; 2,389, 671, 452, 313, 251,
+             step as committed)            218, 184, 165, 100, 0 violations
+                                           (59 min); the step passed
+ecob         round 3 from the chain's      the M3 marker stale, the 4 others
+             round 2 database, 10 passes   found again; 115 nets released;
+             (ECO_MARKERS_LATER_PASSES)    1,560, 360, 228, 151, 108, 96, 1, 1,
+                                           0 violations (48 min); the step
+                                           passed
+===========  ============================  =====================================
+
+The continuation ecoa is the committed step (30 passes from the second
+round on); its first pass counted 2,389 violations where the chain's same
+round counted 2,390, so the router's result, on 7 threads in a session that
+read round 1's database, is not bit for bit the chain's, and a fresh ``make
+signoff`` may route these 129 nets differently. Its database
+(results/asap7/gre_top/ecoa/5_route.odb, after the mesh step, which again
+changed nothing) was copied to the ECO variant's 5_route.odb, and
+``SIGNOFF_FROM=gre_top_slew make signoff`` went on from there. The ecob
+database was not used.
+
+FIXME chain results
