@@ -71,4 +71,34 @@ changed nothing) was copied to the ECO variant's 5_route.odb, and
 ``SIGNOFF_FROM=gre_top_slew make signoff`` went on from there. The ecob
 database was not used.
 
+The slew, balance and hold stages
+---------------------------------
+
+``SIGNOFF_FROM=gre_top_slew make signoff`` on commit 6b7c552: the slew
+stage passed (297 s: 10 slew pins, drivers upsized and the BUFx2 cells behind
+them removed, 25 nets routed with 37,316 held, 0 violations), the balance
+stage passed (327 s), and the hold stage failed in 117 s: on the extracted
+balance database setup was -5.7 ps (622 endpoints) and hold -24.2 ps, so
+its repair ran (release 1.0's hold stage had found nothing to repair), and
+repair_timing stopped with RSZ-0074 on u_sorter/net11152 (a global route to
+1 of its 27 pins). That net had 97 guides in the ECO database and none
+after the balance stage: flow/eco/route_changed.tcl, which the slew and
+balance stages run, cleared the guides of every net that it held and never
+put them back, and the hold stage's repair estimates a changed net from its
+global route. Run clean15's hold stage had stopped on the same net. The
+top's sign-off and the steps after it then failed for want of the hold
+stage's database.
+
+Commit 87a344e keeps the guides: route_changed.tcl gives every held net its
+guides back after routing, and the marker step gives each released net the
+guides that it had before its first round (flow/eco/guides.tcl). The marker
+step's files for ecoa gained the guides of its 551 released nets, taken from
+the step's input database as its first rounds would have kept them, and
+``make gre_top-eco-markers GRE_TOP_ECO_VARIANT=ecoa
+GRE_TOP_ECO_MARKERS_FROM=3`` went on from round 2's database: no markers
+before round 3, the 551 nets' guides put back (u_collector/_3178_: 91 guides
+as in the input, where round 2 had left 406 drawn around its wires). Its
+database was copied to the ECO variant again and ``SIGNOFF_FROM=gre_top_slew
+make signoff`` ran on commit 87a344e.
+
 FIXME chain results

@@ -216,7 +216,10 @@ gre_top-balance:
 # the balance variant's routed database, its changed nets routed with every
 # other wire held (flow/eco/route_changed.tcl), the held wires checked, then
 # finish and GDS. On run main4 the slew stage had left one hold miss at FF
-# (-2.5 ps, cross_data[33] to spine_data[0][161]).
+# (-2.5 ps, cross_data[33] to spine_data[0][161]). Setup repair removes no
+# buffers here: on run clean15m its first move, the removal of
+# u_sorter/fanout11153, stopped it (RSZ-0074, no tree from the net's global
+# route), and with removal skipped the same repair went on.
 GRE_TOP_HOLD = $(GRE_TOP_WORK)/results/asap7/gre_top/hold
 gre_top-hold:
 	mkdir -p $(GRE_TOP_HOLD)
@@ -225,7 +228,7 @@ gre_top-hold:
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(GRE_TOP_ECO_SETUP_MARGIN) \
-	  ECO_ROUTE_CHANGED=1 ECO_REPAIR_ON_MISS=1
+	  ECO_ROUTE_CHANGED=1 ECO_REPAIR_ON_MISS=1 SKIP_BUFFER_REMOVAL=1
 	rm -f $(GRE_TOP_HOLD)/5_4_eco_released.txt $(GRE_TOP_HOLD)/5_4_eco_release.odb
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
 	  || $(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_2 \
