@@ -99,6 +99,17 @@ GRE_TOP_ECO_MARKERS_FROM=3`` went on from round 2's database: no markers
 before round 3, the 551 nets' guides put back (u_collector/_3178_: 91 guides
 as in the input, where round 2 had left 406 drawn around its wires). Its
 database was copied to the ECO variant again and ``SIGNOFF_FROM=gre_top_slew
-make signoff`` ran on commit 87a344e.
+make signoff`` ran on commit 87a344e: slew stage pass (437 s, the same 25
+nets routed with 0 violations), balance stage pass (357 s), hold stage FAIL
+(142 s) on the same RSZ-0074, although u_sorter/net11152 now had its 97
+guides and ``estimate_parasitics -global_routing`` on the hold stage's input
+database went through for every net. The error comes at the repair's first
+move, whose only candidate there is the removal of the buffer
+u_sorter/fanout11153 that drives the net. With buffer removal skipped
+(SKIP_BUFFER_REMOVAL=1, a trial in a copy of the hold variant on 7 threads)
+the same repair went on: the worst endpoint from -5.7 ps to +21.1 ps in 54
+moves (48 cells resized, 2 buffers, 2 clones, 4 pin swaps). Commit 820a8c5
+sets that for the hold stage, and ``SIGNOFF_FROM=gre_top_hold make signoff``
+ran on it.
 
 FIXME chain results

@@ -56,7 +56,13 @@ if {[info exists ::env(ECO_REPAIR_ON_MISS)] && $::env(ECO_REPAIR_ON_MISS)} {
   set setup_slack [sta::worst_slack -max]
   puts "eco: worst setup slack [format %.1f $setup_slack] before timing repair"
   if {$setup_slack < 0} {
-    repair_timing_helper -setup
+    # ECO_SETUP_REPAIR_MARGIN, when set, replaces SETUP_SLACK_MARGIN for the
+    # setup repair alone (the hold repair keeps SETUP_SLACK_MARGIN)
+    if {[info exists ::env(ECO_SETUP_REPAIR_MARGIN)] && $::env(ECO_SETUP_REPAIR_MARGIN) ne ""} {
+      repair_timing_helper -setup -setup_margin $::env(ECO_SETUP_REPAIR_MARGIN)
+    } else {
+      repair_timing_helper -setup
+    }
   }
   set hold_slack [sta::worst_slack -min]
   puts "eco: worst hold slack [format %.1f $hold_slack] before hold repair, margin $::env(HOLD_SLACK_MARGIN)"
