@@ -45,7 +45,10 @@ the marker on round 1's database and not on round 2's.
 Two continuations on the kept files of commit 6b7c552, side by side on 7
 threads each (``make gre_top-eco-markers GRE_TOP_ECO_MARKERS_FROM=N``, flow
 variants ecoa and ecob, each from a copy of the kept database, markers and
-released nets):
+released nets; the chain's round 1 had been run by commit 61be80e, which
+kept no markers or nets files, so round 1's markers file is a copy of its
+report and its nets file was written again from the router's report as the
+step does):
 
 ===========  ============================  =====================================
 Variant      Start                         Outcome
@@ -112,4 +115,35 @@ moves (48 cells resized, 2 buffers, 2 clones, 4 pin swaps). Commit 820a8c5
 sets that for the hold stage, and ``SIGNOFF_FROM=gre_top_hold make signoff``
 ran on it.
 
-FIXME chain results
+The hold stage's repair then went through on 10 threads: setup from -5.7
+ps, 125 cells resized, 3 buffers inserted, 5 gates cloned and 9 pins
+swapped, the worst endpoint at +40.5 ps (the stage's 40 ps setup margin,
+622 endpoints below it at the start); hold from -24.2 ps to +5.0 ps (margin
+5) with 36 hold buffers; 134 cells added or changed, 264 nets to route. Its
+routing of the changed nets with every other wire held
+(flow/eco/route_changed.tcl, three passes) did not converge: 281 nets
+routed with 37,106 held, 21 violations (11 min); 20 nets released, 17; 20
+again, 100 (5 min). The markers sit at x 220 to 280 um, y 200 to 240 um,
+the collector's dense part of the cross channel, 20 of them on
+u_collector/net8680. The stage failed (1,627 s) and the chain was stopped;
+the top's sign-off, the own checks and the flat run did not run on the
+repaired top.
+
+=================  =======  ==================================================
+Step               Time     Outcome
+=================  =======  ==================================================
+gre_top_eco        kept     run clean15's ECO router (728 markers)
+_markers           49 +     round 1: 728 to 1; round 2 (chain, 10 passes): 5,
+                   50 min   4 found again; round 2 again (ecoa, 30 passes):
+                            0; guides put back (551 nets)
+gre_top_slew       437 s    pass (25 nets, 0 violations)
+gre_top_balance    357 s    pass
+gre_top_hold       1,627 s  **FAIL**: repair passed (setup +40.5 ps against
+                            the margin, hold +5.0 ps); held routing of 281
+                            nets left 21, 17, then 100 violations
+=================  =======  ==================================================
+
+What this run leaves open: the repaired top is not signed off and its flat
+timing has not run; the hold stage's routing with held wires failed in the
+collector's dense part of the cross channel, where the ECO stage's markers
+sat too.
