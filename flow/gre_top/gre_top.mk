@@ -219,7 +219,13 @@ gre_top-balance:
 # (-2.5 ps, cross_data[33] to spine_data[0][161]). Setup repair removes no
 # buffers here: on run clean15m its first move, the removal of
 # u_sorter/fanout11153, stopped it (RSZ-0074, no tree from the net's global
-# route), and with removal skipped the same repair went on.
+# route), and with removal skipped the same repair went on. Its setup repair
+# stops at 0 ps (GRE_TOP_HOLD_SETUP_REPAIR_MARGIN), while the hold repair
+# keeps the 40 ps setup margin: on run clean15m, repairing setup to the 40 ps
+# margin changed 134 cells, whose 281 nets the held routing could not route
+# (21, 17, 100 violations); to 0 ps it resized 2 cells, 36 hold buffers took
+# hold to +5.0 ps, and 70 nets routed with 0 violations.
+GRE_TOP_HOLD_SETUP_REPAIR_MARGIN ?= 0
 GRE_TOP_HOLD = $(GRE_TOP_WORK)/results/asap7/gre_top/hold
 gre_top-hold:
 	mkdir -p $(GRE_TOP_HOLD)
@@ -228,7 +234,7 @@ gre_top-hold:
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(GRE_TOP_ECO_SETUP_MARGIN) \
-	  ECO_ROUTE_CHANGED=1 ECO_REPAIR_ON_MISS=1 SKIP_BUFFER_REMOVAL=1
+	  ECO_ROUTE_CHANGED=1 ECO_REPAIR_ON_MISS=1 SKIP_BUFFER_REMOVAL=1 ECO_SETUP_REPAIR_MARGIN=$(GRE_TOP_HOLD_SETUP_REPAIR_MARGIN)
 	rm -f $(GRE_TOP_HOLD)/5_4_eco_released.txt $(GRE_TOP_HOLD)/5_4_eco_release.odb
 	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
 	  || $(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_2 \
