@@ -141,9 +141,71 @@ gre_top_balance    357 s    pass
 gre_top_hold       1,627 s  **FAIL**: repair passed (setup +40.5 ps against
                             the margin, hold +5.0 ps); held routing of 281
                             nets left 21, 17, then 100 violations
+hold (trial and    about    pass: 38 cells changed, 70 nets routed held, 0
+its copy)          24 min   violations; held wires unchanged; finish, GDS
 =================  =======  ==================================================
 
-What this run leaves open: the repaired top is not signed off and its flat
-timing has not run; the hold stage's routing with held wires failed in the
-collector's dense part of the cross channel, where the ECO stage's markers
-sat too.
+The hold stage again
+--------------------
+
+A trial in a copy of the hold variant (flow variant holdv, 14 threads) with
+the setup repair's margin at 0 ps (ECO_SETUP_REPAIR_MARGIN of commit
+3e28079) and the hold repair's setup margin left at 40 ps: setup from -5.7
+to +6.2 ps with 2 cells resized; hold from -24.2 to +5.0 ps with 36
+hold buffers; 38 cells added or changed; route_changed.tcl routed 70 nets
+with 37,309 held in 138 s, **0 violations**. Commit 099fcab makes that the
+hold stage's setting (GRE_TOP_HOLD_SETUP_REPAIR_MARGIN = 0). The trial's
+databases (5_4_eco_grt.odb, 5_route.odb, 5_route.sdc) and logs were copied
+into the hold variant, whose input was byte for byte the trial's, and the
+hold target's remaining commands ran there as ``make gre_top-hold`` writes
+them: scripts/check_eco_wires.py (37,429 held nets, 714,447 shapes, 0
+altered: PASS; the perturbed copy FAIL as it must), the finish stage (its
+own IR report 3.17%, with the flow's default sources, not sign-off's bumps)
+and the GDS. ``SIGNOFF_FROM=gre_top_power_sources make signoff`` then ran on
+commit 099fcab, and scripts/flat_timing.sh with make signoff's arguments ran
+beside it by hand on 2 cores.
+
+.. image:: gre_top_clean15m_regions.png
+   :width: 600
+
+*Run clean15m's routed top, hold variant (``make gre_top-region-picture``):
+partitions grey, spines A to D blue, orange, green and purple, the cross
+channel red, the hub gold; 36,898 cells drawn.*
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh -r signoff -t
+build/gre_top/main/results/asap7/gre_top/hold/6_final.v`` (make signoff's
+step, run by hand beside the sign-off on 2 cores): **FAIL**. At SS, clk_core
+setup -1.4 ps on 1 of 113,195 endpoints, u_collector/skid_data[0][81]; the
+next are +3.3 (skid_data[0][73]) and +5.2 ps (skid_data[0][51]); hold +22.7
+ps; clk_fab setup +722.7 ps; the register-interface path delays +196.9 ps. At
+FF, hold +2.0 ps (clk_core) and +23.3 ps (clk_fab). The failing path starts
+at u_qr_0/rate_valid, inside the partition (clock arrival 733 ps through
+u_qr_0's own tree), leaves by u_qr_0/output199, and reaches the skid
+register through u_collector/_6166_, an OA211x2 with 19 loads (211.8 ps,
+114.5 ps slew), u_collector/_6171_ and u_collector/place8411; the capture
+clock comes from the centre tap (1,540 ps). The hold stage had repaired
+setup only to 0 ps at the top's views, and the flat path reads 1.4 ps less.
+
+The top's sign-off
+------------------
+
+``signoff run signoff/gre_top.toml -j 13 --record`` (make signoff's step) on
+the hold variant, stopped at about 42 min when the session's runs ended.
+By then: PASS lock, size, placement, structure, design, equiv, parasitics,
+electrical, slack (30 of 30), corners, grid, macros, crossings, coverage,
+exceptions, constrained, clocks (16 of 16), bench (16 of 16), sdc, gatesim,
+power, rtl, mutants (2 of 2), ir, lvs; N/A frozen, rebuilt, antenna;
+**FAIL routing** (5 of 7 items): rules/Lef58EolKeepOut/M3 3 and
+rules/Lef58SpacingEndOfLine/M3 1, all between u_sorter/net11174 and
+u_sorter/net8421 at (94.824 to 94.842, 198.907) um. The drc, levels, goals,
+faults and record checks had not finished, so runs/signoff.csv was not
+rewritten. Which stage left those markers was not traced: the hold stage's
+held routing reported 0 violations for its own nets. The own checks, scan
+shift and reset simulations did not run on this top.
+
+What this run leaves open: the repaired top's sign-off (routing markers in
+u_sorter, DRC unread) and its flat setup miss of 1.4 ps; with both mended,
+a release can be named.

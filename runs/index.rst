@@ -172,8 +172,14 @@ gre_top    clean15m  ECO markers     .         .         .          .         1,
 gre_top    clean15m  ECO markers     .         .         .          .         0        round 2 again with 30 passes (ecoa): 0
                                                                                             in 10 passes; the database used
 gre_top    clean15m  hold stage      +40.5     .         +5.0       .         21, 17,  repair passed (125 resized, 36 hold
-                                     repair                                       100      buffers); held routing of 281 nets
-                                                                                            diverged: FAIL, not signed off
+                     repair                                                   100      buffers); held routing of 281 nets
+                                                                                       diverged: FAIL, not signed off
+gre_top    clean15m  hold stage      +6.2      .         +5.0       .         0        setup repair to 0 ps: 2 resized, 36 hold
+                                                                                            buffers, 70 nets routed held
+gre_top    clean15m  hold, signoff   met       .         met        .         4        FAIL: routing, 4 M3 end-of-line markers
+                                                                                            in u_sorter; 28 passed; DRC not finished
+flat       clean15m  both levels     -1.4      -1.4      +2.0 FF    .         .        SS setup misses on 1 endpoint
+                                                                                            (u_collector/skid_data[0][81]); not released
 =========  ========  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Runs main54 rebuild both levels from a clean build folder on the partition
