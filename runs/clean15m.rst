@@ -193,7 +193,7 @@ The top's sign-off
 ------------------
 
 ``signoff run signoff/gre_top.toml -j 13 --record`` (make signoff's step) on
-the hold variant, stopped at about 42 min when the session's runs ended.
+the hold variant, stopped at about 42 min when the run was stopped.
 By then: PASS lock, size, placement, structure, design, equiv, parasitics,
 electrical, slack (30 of 30), corners, grid, macros, crossings, coverage,
 exceptions, constrained, clocks (16 of 16), bench (16 of 16), sdc, gatesim,
