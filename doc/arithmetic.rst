@@ -185,8 +185,9 @@ by K) is at most 0.02 bit, and its mean at most 0.002 bit.
 groups (seed 29) measured 0.0145 bit for the largest error and 0.00086 bit
 for the mean. Groups outside those conditions are not bounded; the same run
 saw up to 0.64 bit per layer for saturated groups at shift 2. Strongly
-correlated columns are not bounded either and can be rated up to about 0.5
-bit per layer high: two identical columns with I = 30000 + 37 r and
+correlated columns are not bounded either and can be rated 0.75 bit per
+layer high or more, or 0.28 low (copies of one column turned by different
+phases): two identical columns with I = 30000 + 37 r and
 Q = -15000 + 11 r for rows r = 0 to 15, at shift 2 and X = 256, give 57473
 (28.063 bit) against 27.085, 0.489 bit per layer.
 
