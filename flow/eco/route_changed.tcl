@@ -41,11 +41,13 @@ if {$to_route == 0} {
 # route (flow/eco/eco.tcl), and on run clean15m a net that the slew stage had
 # held without guides stopped it (RSZ-0074, route to 1 of 27 pins).
 source flow/eco/guides.tcl
+source flow/eco/check_routed.tcl
 
 # Held nets as special nets
 set held {}
 set held_guides {}
 set routed 0
+set routed_names {}
 set shapes 0
 set start [clock seconds]
 foreach net [$block getNets] {
@@ -56,6 +58,7 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     if {[llength [$net getGuides]] > 0} {
       incr routed
+      lappend routed_names [$net getName]
     }
     continue
   }
@@ -124,6 +127,16 @@ set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
 set markers [read $report]
 close $report
 set violations [regexp -all -line {^\s*violation type:} $markers]
+puts "route_changed: $violations violations in the router's report"
+
+# The router's report can miss a marker of a routed net against a held one
+# (flow/eco/check_routed.tcl): those that drt::check_drc finds on the routed
+# nets' wires count too
+set checked [eco_check_routed $routed_names $::env(REPORTS_DIR)/5_4_eco_check.rpt]
+set report [open $::env(REPORTS_DIR)/5_4_eco_check.rpt]
+append markers "\n" [read $report]
+close $report
+incr violations [llength $checked]
 puts "route_changed: $violations violations"
 
 if {$violations > 0} {
@@ -134,7 +147,7 @@ if {$violations > 0} {
   set margin [$block getDbUnitsPerMicron]
   set released {}
   foreach name [regexp -all -inline -line {net:\S+} $markers] {
-    set net [$block findNet [string range $name 4 end]]
+    set net [$block findNet [eco_source_net $name]]
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }

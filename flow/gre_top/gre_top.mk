@@ -224,8 +224,11 @@ gre_top-balance:
 # keeps the 40 ps setup margin: on run clean15m, repairing setup to the 40 ps
 # margin changed 134 cells, whose 281 nets the held routing could not route
 # (21, 17, 100 violations); to 0 ps it resized 2 cells, 36 hold buffers took
-# hold to +5.0 ps, and 70 nets routed with 0 violations.
-GRE_TOP_HOLD_SETUP_REPAIR_MARGIN ?= 0
+# hold to +5.0 ps, and 70 nets routed with 0 violations, but flat timing of
+# both levels then missed setup at SS by 1.4 ps on u_collector/skid_data[0][81]
+# (from u_qr_0/rate_valid), which the partition's views at the top had passed:
+# setup is repaired to 10 ps.
+GRE_TOP_HOLD_SETUP_REPAIR_MARGIN ?= 10
 GRE_TOP_HOLD = $(GRE_TOP_WORK)/results/asap7/gre_top/hold
 gre_top-hold:
 	mkdir -p $(GRE_TOP_HOLD)

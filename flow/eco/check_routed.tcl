@@ -1,0 +1,133 @@
+# The design rule check of the nets that an ECO routed again, with the router's
+# own checker (drt::check_drc) on the written wires.
+#
+# On run clean15m, the hold stage's held routing (flow/eco/route_changed.tcl)
+# ended with 0 violations in the router's report, yet its database had four
+# M3 end-of-line markers between u_sorter/net11174 (routed again) and
+# u_sorter/net8421 (held) at (94.83, 198.91) um, which drt::check_drc finds
+# on a box around them. So every net that was routed again is checked on the
+# box of its wires, one micrometre wider on each side, and a marker counts
+# when one of its sources is such a net and a second check on a box one
+# micrometre around the marker finds it again (same type, sources and box):
+# on a box of 100 um around those four, drt::check_drc reported 149 markers,
+# and none of six others among them, each checked again on a box of 2 um, was
+# found again.
+
+# The markers of a drt::check_drc or detailed_route report, each as
+# {type sources bbox-line}, sources sorted
+proc eco_read_markers {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set markers {}
+  set type ""
+  set sources ""
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {[regexp {^violation type:\s*(.*)$} $line - type]} {
+      set sources ""
+    } elseif {[regexp {^srcs:\s*(.*)$} $line - found]} {
+      set sources [lsort [regexp -all -inline {\S+} $found]]
+    } elseif {[regexp {^bbox = } $line]} {
+      lappend markers [list $type $sources $line]
+    }
+  }
+  set count [regexp -all -line {^\s*violation type:} $text]
+  if {[llength $markers] != $count} {
+    error "check_routed: [llength $markers] markers read for $count violations in $file"
+  }
+  return $markers
+}
+
+# A net's name as the reports write it among the sources
+proc eco_marker_source {name} {
+  return "net:[string map {[ \\[ ] \\]} $name]"
+}
+
+# A source of a report back to the net's name
+proc eco_source_net {source} {
+  return [string map {\\[ [ \\] ]} [string range $source 4 end]]
+}
+
+proc eco_check_box {box file} {
+  file delete $file
+  drt::check_drc -box $box -output_file $file
+  if {![file exists $file]} {
+    error "check_routed: drt::check_drc wrote no report for the box $box"
+  }
+  return [eco_read_markers $file]
+}
+
+# The confirmed markers of the named nets, written to the report $report in
+# the router's format and returned
+proc eco_check_routed {names report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set scan $report.scan
+  set start [clock seconds]
+  set candidates {}
+  set boxes 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "check_routed: no net $name"
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "check_routed: $name has no wires"
+    }
+    set x0 ""
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    while {[$paths getNextPath $path]} {
+      set item [odb::dbWirePathShape]
+      while {[$paths getNextShape $item]} {
+        set shape [$item cget -shape]
+        if {$x0 eq ""} {
+          lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+        } else {
+          set x0 [expr {min($x0, [$shape xMin])}]
+          set y0 [expr {min($y0, [$shape yMin])}]
+          set x1 [expr {max($x1, [$shape xMax])}]
+          set y1 [expr {max($y1, [$shape yMax])}]
+        }
+      }
+    }
+    if {$x0 eq ""} {
+      error "check_routed: $name has a wire without shapes"
+    }
+    incr boxes
+    set source [eco_marker_source $name]
+    foreach marker [eco_check_box [list [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] \
+        [expr {$x1 + $dbu}] [expr {$y1 + $dbu}]] $scan] {
+      if {[lsearch -exact [lindex $marker 1] $source] >= 0 && [lsearch -exact $candidates $marker] < 0} {
+        lappend candidates $marker
+      }
+    }
+  }
+  set confirmed {}
+  foreach marker $candidates {
+    if {![regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} \
+        [lindex $marker 2] - mx0 my0 mx1 my1]} {
+      error "check_routed: unread marker box '[lindex $marker 2]'"
+    }
+    set box [list [expr {round(($mx0 - 1) * $dbu)}] [expr {round(($my0 - 1) * $dbu)}] \
+      [expr {round(($mx1 + 1) * $dbu)}] [expr {round(($my1 + 1) * $dbu)}]]
+    if {[lsearch -exact [eco_check_box $box $scan] $marker] >= 0} {
+      lappend confirmed $marker
+    } else {
+      puts "check_routed: not found again on a box around it: [join $marker {, }]"
+    }
+  }
+  file delete $scan
+  set handle [open $report w]
+  foreach marker $confirmed {
+    lassign $marker type sources box
+    puts $handle "violation type: $type\n\tsrcs: [join $sources { }]\n\t$box"
+  }
+  close $handle
+  puts "check_routed: [llength $names] nets on $boxes boxes, [llength $candidates] markers on them,\
+    [llength $confirmed] found again ([expr {[clock seconds] - $start}] s)"
+  return $confirmed
+}
