@@ -1,17 +1,22 @@
 # The design rule check of the nets that an ECO routed again, with the router's
-# own checker (drt::check_drc) on the written wires.
+# own checker (drt::check_drc) on the written wires, and the release of the
+# nets of markers for another pass of flow/eco/route_changed.tcl.
 #
 # On run clean15m, the hold stage's held routing (flow/eco/route_changed.tcl)
 # ended with 0 violations in the router's report, yet its database had four
 # M3 end-of-line markers between u_sorter/net11174 (routed again) and
 # u_sorter/net8421 (held) at (94.83, 198.91) um, which drt::check_drc finds
-# on a box around them. So every net that was routed again is checked on the
-# box of its wires, one micrometre wider on each side, and a marker counts
-# when one of its sources is such a net and a second check on a box one
-# micrometre around the marker finds it again (same type, sources and box):
-# on a box of 100 um around those four, drt::check_drc reported 149 markers,
-# and none of six others among them, each checked again on a box of 2 um, was
-# found again.
+# on a box around them in a session that reads the written database. In the
+# routing session itself, after the held nets were made regular again, the
+# same check found nothing there (run clean15h): drt::check_drc keeps the
+# router's view of the design, in which the held nets were special. So the
+# check runs in a session of its own (flow/eco/routed_check.tcl). Every net
+# that was routed again is checked on the box of its wires, one micrometre
+# wider on each side, and a marker counts when one of its sources is such a
+# net and a second check on a box one micrometre around the marker finds it
+# again (same type, sources and box): on a box of 100 um around those four,
+# drt::check_drc reported 149 markers, and none of six others among them,
+# each checked again on a box of 2 um, was found again.
 
 # The markers of a drt::check_drc or detailed_route report, each as
 # {type sources bbox-line}, sources sorted
@@ -130,4 +135,85 @@ proc eco_check_routed {names report} {
   puts "check_routed: [llength $names] nets on $boxes boxes, [llength $candidates] markers on them,\
     [llength $confirmed] found again ([expr {[clock seconds] - $start}] s)"
   return $confirmed
+}
+
+source flow/eco/near_nets.tcl
+
+# Every net of the markers in the report text $markers, held or routed, and
+# every other signal net with a wire within 0.5 um of a marker on its layer (on
+# either routing layer of a cut layer's marker; clock nets aside), loses its
+# wires and gets guides around them, one micrometre wider on each side, for the
+# next pass; the names are added to 5_4_eco_released.txt and returned. On run
+# clean15h, releasing only the markers' own nets took three passes from one
+# marker site to the next (u_collector/_0271_ against u_collector/_0902_, then
+# u_collector/_3376_ against u_collector/_1586_ and u_collector/_1459_ on M6);
+# on the four markers of the third pass, 29 other nets came within 0.5 um on
+# the marker's layer, and 112 within 1 um on that layer or the next.
+proc eco_release_nets {markers} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set margin [$block getDbUnitsPerMicron]
+  set names {}
+  foreach name [regexp -all -inline -line {net:\S+} $markers] {
+    lappend names [eco_source_net $name]
+  }
+  set boxes {}
+  foreach line [regexp -all -inline -line {bbox = .*$} $markers] {
+    if {![regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+        [string trim $line] - x0 y0 x1 y1 layer_name]} {
+      error "check_routed: unread marker box '$line'"
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "check_routed: no layer $layer_name in a marker"
+    }
+    # a cut layer's level is 0: take the routing layers on both sides of it
+    if {[$layer getType] eq "CUT"} {
+      set low [[$layer getLowerLayer] getRoutingLevel]
+      set high [[$layer getUpperLayer] getRoutingLevel]
+    } else {
+      set low [$layer getRoutingLevel]
+      set high $low
+    }
+    lappend boxes [list [expr {round(($x0 - 0.5) * $margin)}] [expr {round(($y0 - 0.5) * $margin)}] \
+      [expr {round(($x1 + 0.5) * $margin)}] [expr {round(($y1 + 0.5) * $margin)}] $low $high]
+  }
+  set near [nets_near $block $boxes]
+  puts "check_routed: [llength [lsort -unique $names]] nets of markers, [llength $near] signal nets within 0.5 um"
+  set released {}
+  foreach name [lsort -unique [concat $names $near]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    while {[$paths getNextPath $path]} {
+      set item [odb::dbWirePathShape]
+      while {[$paths getNextShape $item]} {
+        set shape [$item cget -shape]
+        set box [odb::new_Rect [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+          [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } else {
+          set layers [list [$shape getTechLayer]]
+        }
+        foreach layer $layers {
+          odb::dbGuide_create $net $layer $layer $box 0
+        }
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+    lappend released [$net getName]
+  }
+  set file [open $::env(RESULTS_DIR)/5_4_eco_released.txt a]
+  puts $file [join $released "\n"]
+  close $file
+  return $released
 }

@@ -29,6 +29,7 @@ foreach net [$block getNets] {
 }
 if {$to_route == 0} {
   puts "route_changed: no nets to route"
+  close [open $::env(RESULTS_DIR)/5_4_eco_routed.txt a]
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
@@ -127,62 +128,24 @@ set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
 set markers [read $report]
 close $report
 set violations [regexp -all -line {^\s*violation type:} $markers]
-puts "route_changed: $violations violations in the router's report"
-
-# The router's report can miss a marker of a routed net against a held one
-# (flow/eco/check_routed.tcl): those that drt::check_drc finds on the routed
-# nets' wires count too
-set checked [eco_check_routed $routed_names $::env(REPORTS_DIR)/5_4_eco_check.rpt]
-set report [open $::env(REPORTS_DIR)/5_4_eco_check.rpt]
-append markers "\n" [read $report]
-close $report
-incr violations [llength $checked]
 puts "route_changed: $violations violations"
 
 if {$violations > 0} {
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_violations.odb
-
-  # Every net in a violation, held or changed, loses its wires and gets guides
-  # around them, one micrometre wider on each side, for the next pass
-  set margin [$block getDbUnitsPerMicron]
-  set released {}
-  foreach name [regexp -all -inline -line {net:\S+} $markers] {
-    set net [$block findNet [eco_source_net $name]]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set paths [odb::dbWirePathItr]
-    $paths begin [$net getWire]
-    set path [odb::dbWirePath]
-    while {[$paths getNextPath $path]} {
-      set item [odb::dbWirePathShape]
-      while {[$paths getNextShape $item]} {
-        set shape [$item cget -shape]
-        set box [odb::new_Rect [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
-          [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set layers [list [$via getBottomLayer] [$via getTopLayer]]
-        } else {
-          set layers [list [$shape getTechLayer]]
-        }
-        foreach layer $layers {
-          odb::dbGuide_create $net $layer $layer $box 0
-        }
-      }
-    }
-    odb::dbWire_destroy [$net getWire]
-    lappend released [$net getName]
-  }
-  set file [open $::env(RESULTS_DIR)/5_4_eco_released.txt a]
-  puts $file [join $released "\n"]
+  set file [open $::env(RESULTS_DIR)/5_4_eco_routed.txt a]
+  puts $file [join $routed_names "\n"]
   close $file
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_violations.odb
+  set released [eco_release_nets $markers]
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_release.odb
   error "route_changed: $violations violations, [llength $released] nets released for another pass"
 }
+
+# The nets routed here, added to those of an earlier pass that the check of
+# their wires in a session of its own (flow/eco/routed_check.tcl) has not yet
+# read; a pass that stops on the router's violations leaves its nets listed
+set file [open $::env(RESULTS_DIR)/5_4_eco_routed.txt a]
+puts $file [join $routed_names "\n"]
+close $file
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -27,6 +27,25 @@ GRE_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 	gre_top-slew gre_top-balance gre_top-hold gre_top-early gre_top-floorplan-check gre_top-power-sources gre_top-signoff gre_top-picture gre_top-region-picture \
 	gre_top-placed-timing gre_top-scan-check gre_top-clock-record
 
+# Held routing of a stage's changed nets, in up to four passes: a pass is
+# flow/eco/route_changed.tcl, then flow/eco/routed_check.tcl on its database in a
+# session of its own; when the router's report or the check finds markers, their
+# nets are released (5_4_eco_release.odb) and the next pass routes them again
+define GRE_TOP_ROUTE_HELD
+rm -f $(GRE_TOP_WORK)/results/asap7/gre_top/$(1)/5_4_eco_routed.txt
+{ $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
+  && $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/routed_check.tcl RUN_LOG_NAME_STEM=5_4_routed_check; } \
+|| { $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_2 \
+       ECO_ROUTE_INPUT=5_4_eco_release.odb \
+  && $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/routed_check.tcl RUN_LOG_NAME_STEM=5_4_routed_check_2; } \
+|| { $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_3 \
+       ECO_ROUTE_INPUT=5_4_eco_release.odb \
+  && $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/routed_check.tcl RUN_LOG_NAME_STEM=5_4_routed_check_3; } \
+|| { $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_4 \
+       ECO_ROUTE_INPUT=5_4_eco_release.odb \
+  && $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/routed_check.tcl RUN_LOG_NAME_STEM=5_4_routed_check_4; }
+endef
+
 gre_top-synth:
 	$(GRE_TOP_ORFS) QR_ENGINE_VIEWS=$(GRE_TOP_PLACE_VIEWS) synth
 
@@ -118,11 +137,7 @@ ifneq ($(GRE_TOP_ECO_ROUTE),held)
 	$(if $(filter 1,$(GRE_TOP_ECO_MARKERS)),$(MAKE) --no-print-directory gre_top-eco-markers,@echo "gre_top-eco: marker step left to gre_top-eco-markers")
 else
 	rm -f $(GRE_TOP_ECO)/5_4_eco_released.txt $(GRE_TOP_ECO)/5_4_eco_release.odb
-	$(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
-	  || $(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_2 \
-	       ECO_ROUTE_INPUT=5_4_eco_release.odb \
-	  || $(GRE_TOP_ORFS) FLOW_VARIANT=$(GRE_TOP_ECO_VARIANT) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_3 \
-	       ECO_ROUTE_INPUT=5_4_eco_release.odb
+	$(call GRE_TOP_ROUTE_HELD,$(GRE_TOP_ECO_VARIANT))
 	touch $(GRE_TOP_ECO)/5_4_eco_released.txt
 	openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_ECO)/5_3_routed.odb $(GRE_TOP_ECO)/5_route.odb \
 	  --released $(GRE_TOP_ECO)/5_4_eco_released.txt
@@ -159,7 +174,7 @@ endif
 # Slew misses left by the ECO stage, in the flow variant slew: long two-pin
 # nets split by buffers of their repeater type (flow/eco/slew_split.tcl), only
 # the changed nets routed with every other wire held (flow/eco/route_changed.tcl,
-# up to three passes), the held wires checked unchanged, then finish and GDS.
+# up to four passes), the held wires checked unchanged, then finish and GDS.
 GRE_TOP_SLEW = $(GRE_TOP_WORK)/results/asap7/gre_top/slew
 gre_top-slew:
 	mkdir -p $(GRE_TOP_SLEW)
@@ -169,11 +184,7 @@ gre_top-slew:
 	$(GRE_TOP_ORFS) FLOW_VARIANT=slew run RUN_SCRIPT=flow/eco/slew_split.tcl RUN_LOG_NAME_STEM=5_4_slew_split \
 	  ECO_SDC=$(GRE_TOP_SDC)
 	rm -f $(GRE_TOP_SLEW)/5_4_eco_released.txt $(GRE_TOP_SLEW)/5_4_eco_release.odb
-	$(GRE_TOP_ORFS) FLOW_VARIANT=slew run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
-	  || $(GRE_TOP_ORFS) FLOW_VARIANT=slew run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_2 \
-	       ECO_ROUTE_INPUT=5_4_eco_release.odb \
-	  || $(GRE_TOP_ORFS) FLOW_VARIANT=slew run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_3 \
-	       ECO_ROUTE_INPUT=5_4_eco_release.odb
+	$(call GRE_TOP_ROUTE_HELD,slew)
 	touch $(GRE_TOP_SLEW)/5_4_eco_released.txt
 	openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_SLEW)/5_3_routed.odb $(GRE_TOP_SLEW)/5_route.odb \
 	  --released $(GRE_TOP_SLEW)/5_4_eco_released.txt
@@ -198,11 +209,7 @@ gre_top-balance:
 	$(GRE_TOP_ORFS) FLOW_VARIANT=balance run RUN_SCRIPT=flow/eco/clock_rebalance.tcl RUN_LOG_NAME_STEM=5_4_rebalance \
 	  ECO_SDC=$(GRE_TOP_SDC)
 	rm -f $(GRE_TOP_BALANCE)/5_4_eco_released.txt $(GRE_TOP_BALANCE)/5_4_eco_release.odb
-	$(GRE_TOP_ORFS) FLOW_VARIANT=balance run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
-	  || $(GRE_TOP_ORFS) FLOW_VARIANT=balance run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_2 \
-	       ECO_ROUTE_INPUT=5_4_eco_release.odb \
-	  || $(GRE_TOP_ORFS) FLOW_VARIANT=balance run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_3 \
-	       ECO_ROUTE_INPUT=5_4_eco_release.odb
+	$(call GRE_TOP_ROUTE_HELD,balance)
 	touch $(GRE_TOP_BALANCE)/5_4_eco_released.txt
 	openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_BALANCE)/5_3_routed.odb $(GRE_TOP_BALANCE)/5_route.odb \
 	  --released $(GRE_TOP_BALANCE)/5_4_eco_released.txt
@@ -226,9 +233,11 @@ gre_top-balance:
 # (21, 17, 100 violations); to 0 ps it resized 2 cells, 36 hold buffers took
 # hold to +5.0 ps, and 70 nets routed with 0 violations, but flat timing of
 # both levels then missed setup at SS by 1.4 ps on u_collector/skid_data[0][81]
-# (from u_qr_0/rate_valid), which the partition's views at the top had passed:
-# setup is repaired to 10 ps.
-GRE_TOP_HOLD_SETUP_REPAIR_MARGIN ?= 10
+# (from u_qr_0/rate_valid), which the partition's views at the top had passed.
+# Repaired to 10 ps, that endpoint stood at +10.4 ps in sign-off's timing of
+# the top and still at -1.4 ps in flat timing (run clean15h), so setup is
+# repaired to 20 ps.
+GRE_TOP_HOLD_SETUP_REPAIR_MARGIN ?= 20
 GRE_TOP_HOLD = $(GRE_TOP_WORK)/results/asap7/gre_top/hold
 gre_top-hold:
 	mkdir -p $(GRE_TOP_HOLD)
@@ -239,11 +248,7 @@ gre_top-hold:
 	  ECO_SDC=$(GRE_TOP_SDC) HOLD_SLACK_MARGIN=$(GRE_TOP_ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(GRE_TOP_ECO_SETUP_MARGIN) \
 	  ECO_ROUTE_CHANGED=1 ECO_REPAIR_ON_MISS=1 SKIP_BUFFER_REMOVAL=1 ECO_SETUP_REPAIR_MARGIN=$(GRE_TOP_HOLD_SETUP_REPAIR_MARGIN)
 	rm -f $(GRE_TOP_HOLD)/5_4_eco_released.txt $(GRE_TOP_HOLD)/5_4_eco_release.odb
-	$(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
-	  || $(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_2 \
-	       ECO_ROUTE_INPUT=5_4_eco_release.odb \
-	  || $(GRE_TOP_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_3 \
-	       ECO_ROUTE_INPUT=5_4_eco_release.odb
+	$(call GRE_TOP_ROUTE_HELD,hold)
 	touch $(GRE_TOP_HOLD)/5_4_eco_released.txt
 	openroad -python -exit scripts/check_eco_wires.py $(GRE_TOP_HOLD)/5_3_routed.odb $(GRE_TOP_HOLD)/5_route.odb \
 	  --released $(GRE_TOP_HOLD)/5_4_eco_released.txt
