@@ -139,16 +139,21 @@ proc eco_check_routed {names report} {
 
 source flow/eco/near_nets.tcl
 
-# Every net of the markers in the report text $markers, held or routed, and
-# every other signal net with a wire within 0.5 um of a marker on its layer (on
-# either routing layer of a cut layer's marker; clock nets aside), loses its
-# wires and gets guides around them, one micrometre wider on each side, for the
-# next pass; the names are added to 5_4_eco_released.txt and returned. On run
-# clean15h, releasing only the markers' own nets took three passes from one
-# marker site to the next (u_collector/_0271_ against u_collector/_0902_, then
-# u_collector/_3376_ against u_collector/_1586_ and u_collector/_1459_ on M6);
-# on the four markers of the third pass, 29 other nets came within 0.5 um on
-# the marker's layer, and 112 within 1 um on that layer or the next.
+# Every net of the markers in the report text $markers, held or routed, loses
+# its wires and gets guides around them, one micrometre wider on each side,
+# for the next pass; the names are added to 5_4_eco_released.txt and returned.
+# The other signal nets with a wire within 1 um of a marker on its layer or
+# the next (clock nets aside) keep their wires but stay regular nets in the
+# next pass (5_4_eco_regular.txt, read by flow/eco/route_changed.tcl), so that
+# the router sees them as it sees its own nets and can route them again; they
+# are listed as released too, and checked after that pass. On run clean15h,
+# with only the markers' own nets released, the markers moved from one site to
+# the next over three passes (u_collector/_0271_ against u_collector/_0902_,
+# then u_collector/_3376_ against u_collector/_1586_ and u_collector/_1459_ on
+# M6, both held), and with the nets within 0.5 um on the marker's layer
+# released as well (no wires), the next pass routed them against held wires
+# that it could not move: 3 violations became 84 and then 2,008 (40 and 348
+# nets), and 4 became 73 on a second trial.
 proc eco_release_nets {markers} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -157,6 +162,7 @@ proc eco_release_nets {markers} {
   foreach name [regexp -all -inline -line {net:\S+} $markers] {
     lappend names [eco_source_net $name]
   }
+  set names [lsort -unique $names]
   set boxes {}
   foreach line [regexp -all -inline -line {bbox = .*$} $markers] {
     if {![regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
@@ -172,16 +178,24 @@ proc eco_release_nets {markers} {
       set low [[$layer getLowerLayer] getRoutingLevel]
       set high [[$layer getUpperLayer] getRoutingLevel]
     } else {
-      set low [$layer getRoutingLevel]
-      set high $low
+      set low [expr {[$layer getRoutingLevel] - 1}]
+      set high [expr {[$layer getRoutingLevel] + 1}]
     }
-    lappend boxes [list [expr {round(($x0 - 0.5) * $margin)}] [expr {round(($y0 - 0.5) * $margin)}] \
-      [expr {round(($x1 + 0.5) * $margin)}] [expr {round(($y1 + 0.5) * $margin)}] $low $high]
+    lappend boxes [list [expr {round(($x0 - 1) * $margin)}] [expr {round(($y0 - 1) * $margin)}] \
+      [expr {round(($x1 + 1) * $margin)}] [expr {round(($y1 + 1) * $margin)}] $low $high]
   }
-  set near [nets_near $block $boxes]
-  puts "check_routed: [llength [lsort -unique $names]] nets of markers, [llength $near] signal nets within 0.5 um"
+  set regular {}
+  foreach name [nets_near $block $boxes] {
+    if {[lsearch -exact $names $name] < 0} {
+      lappend regular $name
+    }
+  }
+  puts "check_routed: [llength $names] nets of markers released, [llength $regular] signal nets within 1 um kept regular"
+  set file [open $::env(RESULTS_DIR)/5_4_eco_regular.txt a]
+  puts $file [join $regular "\n"]
+  close $file
   set released {}
-  foreach name [lsort -unique [concat $names $near]] {
+  foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
@@ -213,7 +227,7 @@ proc eco_release_nets {markers} {
     lappend released [$net getName]
   }
   set file [open $::env(RESULTS_DIR)/5_4_eco_released.txt a]
-  puts $file [join $released "\n"]
+  puts $file [join [concat $released $regular] "\n"]
   close $file
   return $released
 }

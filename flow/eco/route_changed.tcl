@@ -44,6 +44,18 @@ if {$to_route == 0} {
 source flow/eco/guides.tcl
 source flow/eco/check_routed.tcl
 
+# Nets near an earlier pass's markers keep their wires as regular nets, so
+# that the router sees them as its own and may route them again
+# (flow/eco/check_routed.tcl, eco_release_nets)
+set regular {}
+if {[file exists $::env(RESULTS_DIR)/5_4_eco_regular.txt]} {
+  set file [open $::env(RESULTS_DIR)/5_4_eco_regular.txt]
+  foreach name [regexp -all -inline {\S+} [read $file]] {
+    dict set regular $name 1
+  }
+  close $file
+}
+
 # Held nets as special nets
 set held {}
 set held_guides {}
@@ -61,6 +73,10 @@ foreach net [$block getNets] {
       incr routed
       lappend routed_names [$net getName]
     }
+    continue
+  }
+  if {[dict exists $regular [$net getName]]} {
+    lappend routed_names [$net getName]
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
@@ -97,7 +113,7 @@ foreach net [$block getNets] {
   $net clearGuides
   lappend held $net $wire
 }
-puts "route_changed: $routed nets to route, [expr {[llength $held] / 2}] nets held with $shapes shapes ([expr {[clock seconds] - $start}] s)"
+puts "route_changed: $routed nets to route, [dict size $regular] kept regular, [expr {[llength $held] / 2}] nets held with $shapes shapes ([expr {[clock seconds] - $start}] s)"
 
 # The router writes its access points back to every pin, and stops with a
 # segmentation fault in dbITerm::setAccessPoint on a pin of a special net that

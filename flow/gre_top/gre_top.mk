@@ -30,9 +30,10 @@ GRE_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 # Held routing of a stage's changed nets, in up to four passes: a pass is
 # flow/eco/route_changed.tcl, then flow/eco/routed_check.tcl on its database in a
 # session of its own; when the router's report or the check finds markers, their
-# nets are released (5_4_eco_release.odb) and the next pass routes them again
+# nets are released (5_4_eco_release.odb) and the next pass routes them again,
+# with the nets near them kept regular (5_4_eco_regular.txt)
 define GRE_TOP_ROUTE_HELD
-rm -f $(GRE_TOP_WORK)/results/asap7/gre_top/$(1)/5_4_eco_routed.txt
+rm -f $(GRE_TOP_WORK)/results/asap7/gre_top/$(1)/5_4_eco_routed.txt $(GRE_TOP_WORK)/results/asap7/gre_top/$(1)/5_4_eco_regular.txt
 { $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
   && $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/routed_check.tcl RUN_LOG_NAME_STEM=5_4_routed_check; } \
 || { $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_2 \
