@@ -44,6 +44,36 @@ proc eco_read_markers {file} {
   return $markers
 }
 
+# A net's wire as a list of its shapes (layer or via, and box), to tell
+# whether routing changed it
+proc eco_wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  while {[$paths getNextPath $path]} {
+    set item [odb::dbWirePathShape]
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set name [$via getName]
+      } else {
+        set name [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
 # A net's name as the reports write it among the sources
 proc eco_marker_source {name} {
   return "net:[string map {[ \\[ ] \\]} $name]"
@@ -146,7 +176,8 @@ source flow/eco/near_nets.tcl
 # the next (clock nets aside) keep their wires but stay regular nets in the
 # next pass (5_4_eco_regular.txt, read by flow/eco/route_changed.tcl), so that
 # the router sees them as it sees its own nets and can route them again; they
-# are listed as released too, and checked after that pass. On run clean15h,
+# are listed as released too, and those whose wires the router changed are
+# checked after that pass. On run clean15h,
 # with only the markers' own nets released, the markers moved from one site to
 # the next over three passes (u_collector/_0271_ against u_collector/_0902_,
 # then u_collector/_3376_ against u_collector/_1586_ and u_collector/_1459_ on

@@ -76,7 +76,7 @@ foreach net [$block getNets] {
     continue
   }
   if {[dict exists $regular [$net getName]]} {
-    lappend routed_names [$net getName]
+    dict set regular [$net getName] [eco_wire_shapes $net]
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
@@ -139,6 +139,17 @@ foreach {net wire} $held {
   $wire attach $net
   restore_guides $net [dict get $held_guides [$net getName]]
 }
+
+# A net kept regular that the router changed is checked with the routed nets
+set moved 0
+dict for {name shapes_before} $regular {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $shapes_before ne "1" && [eco_wire_shapes $net] ne $shapes_before} {
+    lappend routed_names $name
+    incr moved
+  }
+}
+puts "route_changed: $moved of [dict size $regular] nets kept regular were routed again"
 
 set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
 set markers [read $report]
