@@ -27,11 +27,13 @@ GRE_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 	gre_top-slew gre_top-balance gre_top-hold gre_top-early gre_top-floorplan-check gre_top-power-sources gre_top-signoff gre_top-picture gre_top-region-picture \
 	gre_top-placed-timing gre_top-scan-check gre_top-clock-record
 
-# Held routing of a stage's changed nets, in up to four passes: a pass is
+# Held routing of a stage's changed nets, in up to six passes: a pass is
 # flow/eco/route_changed.tcl, then flow/eco/routed_check.tcl on its database in a
 # session of its own; when the router's report or the check finds markers, their
 # nets are released (5_4_eco_release.odb) and the next pass routes them again,
-# with the nets near them kept regular (5_4_eco_regular.txt)
+# with the nets near them kept regular (5_4_eco_regular.txt). On run clean15h
+# at the hold stage, the check found 25, 10, 1 and 0 markers after the second
+# to fifth passes.
 define GRE_TOP_ROUTE_HELD
 rm -f $(GRE_TOP_WORK)/results/asap7/gre_top/$(1)/5_4_eco_routed.txt $(GRE_TOP_WORK)/results/asap7/gre_top/$(1)/5_4_eco_regular.txt
 { $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed \
@@ -44,7 +46,13 @@ rm -f $(GRE_TOP_WORK)/results/asap7/gre_top/$(1)/5_4_eco_routed.txt $(GRE_TOP_WO
   && $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/routed_check.tcl RUN_LOG_NAME_STEM=5_4_routed_check_3; } \
 || { $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_4 \
        ECO_ROUTE_INPUT=5_4_eco_release.odb \
-  && $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/routed_check.tcl RUN_LOG_NAME_STEM=5_4_routed_check_4; }
+  && $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/routed_check.tcl RUN_LOG_NAME_STEM=5_4_routed_check_4; } \
+|| { $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_5 \
+       ECO_ROUTE_INPUT=5_4_eco_release.odb \
+  && $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/routed_check.tcl RUN_LOG_NAME_STEM=5_4_routed_check_5; } \
+|| { $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/route_changed.tcl RUN_LOG_NAME_STEM=5_4_route_changed_6 \
+       ECO_ROUTE_INPUT=5_4_eco_release.odb \
+  && $(GRE_TOP_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/eco/routed_check.tcl RUN_LOG_NAME_STEM=5_4_routed_check_6; }
 endef
 
 gre_top-synth:
@@ -175,7 +183,7 @@ endif
 # Slew misses left by the ECO stage, in the flow variant slew: long two-pin
 # nets split by buffers of their repeater type (flow/eco/slew_split.tcl), only
 # the changed nets routed with every other wire held (flow/eco/route_changed.tcl,
-# up to four passes), the held wires checked unchanged, then finish and GDS.
+# up to six passes), the held wires checked unchanged, then finish and GDS.
 GRE_TOP_SLEW = $(GRE_TOP_WORK)/results/asap7/gre_top/slew
 gre_top-slew:
 	mkdir -p $(GRE_TOP_SLEW)
