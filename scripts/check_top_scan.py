@@ -214,26 +214,49 @@ if arguments.perturb:
 
 # Synchronizer stages: the first stage's output reaches the second stage's D
 following = {}
+synchronizers = 0
 for modinst in block.getModInsts():
     if not modinst.getMaster().getName().startswith("sync_2ff"):
         continue
+    synchronizers += 1
     prefix = modinst.getHierarchicalName() + "/"
     stages = [inst for inst in block.getInsts() if is_scan_flop(inst) and inst.getName().startswith(prefix)]
     if len(stages) != 2:
         check("sync", False, f"{prefix} holds {len(stages)} scan flops, expected 2")
         continue
     for first, second in (stages, stages[::-1]):
-        functional = [iterm for iterm in flop_output(first).getNet().getITerms() if iterm.getMTerm().getName() != "SI"]
-        loads = {iterm.getInst().getId() for iterm in functional}
-        for iterm in functional:
-            for output in signal_iterms(iterm.getInst(), True):
-                if output.getNet() is not None and not is_scan_flop(iterm.getInst()):
-                    loads |= {other.getInst().getId() for other in output.getNet().getITerms()
-                              if other.getMTerm().getName() != "SI"}
+        # The cells that the first stage's output reaches off the scan path,
+        # through buffers and inverters (the hold repair of run clean15h put
+        # u_fab_reset_sync/hold17631 between the stages) and through one other
+        # combinational cell
+        loads = set()
+        frontier = [(flop_output(first).getNet(), 1)]
+        seen = set()
+        while frontier:
+            net, logic = frontier.pop()
+            if net is None or (net.getId(), logic) in seen:
+                continue
+            seen.add((net.getId(), logic))
+            for iterm in net.getITerms():
+                if iterm.getMTerm().getName() == "SI":
+                    continue
+                inst = iterm.getInst()
+                loads.add(inst.getId())
+                if iterm.isOutputSignal() or is_scan_flop(inst) or inst.getMaster().isBlock() \
+                        or inst.getMaster().isSequential():
+                    continue
+                left = logic if is_buffer(inst) else logic - 1
+                if left < 0:
+                    continue
+                for output in signal_iterms(inst, True):
+                    frontier.append((output.getNet(), left))
         if second.getId() in loads:
             following[first.getName()] = second.getName()
             break
-check("sync", len(following) > 0, f"{len(following)} synchronizers found by their sync_2ff hierarchy")
+# Every synchronizer's stages are found (the check found 3 of 7 on run
+# clean15h's top before it followed buffers)
+check("sync", synchronizers > 0 and len(following) == synchronizers,
+      f"{len(following)} of {synchronizers} synchronizers found by their sync_2ff hierarchy")
 
 # Each chain, port to port
 core_lengths = []
