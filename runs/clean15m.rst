@@ -202,8 +202,8 @@ power, rtl, mutants (2 of 2), ir, lvs; N/A frozen, rebuilt, antenna;
 rules/Lef58SpacingEndOfLine/M3 1, all between u_sorter/net11174 and
 u_sorter/net8421 at (94.824 to 94.842, 198.907) um. The drc, levels, goals,
 faults and record checks had not finished, so runs/signoff.csv was not
-rewritten. Which stage left those markers was not traced: the hold stage's
-held routing reported 0 violations for its own nets. The own checks, scan
+rewritten. The hold stage's held routing had left those markers while
+reporting 0 violations for its own nets (traced in runs/clean15h.rst). The own checks, scan
 shift and reset simulations did not run on this top.
 
 What this run leaves open: the repaired top's sign-off (routing markers in

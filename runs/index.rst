@@ -180,6 +180,15 @@ gre_top    clean15m  hold, signoff   met       .         met        .         4 
                                                                                             in u_sorter; 28 passed; DRC not finished
 flat       clean15m  both levels     -1.4      -1.4      +2.0 FF    .         .        SS setup misses on 1 endpoint
                                                                                             (u_collector/skid_data[0][81]); not released
+gre_top    clean15h  hold stage      +10.3     .         +5.0       .         10       setup to 10 ps, check inside the routing
+                                                                                            session: 1 marker; sign-off found 10 at
+                                                                                            four sites (FAIL routing, drc)
+flat       clean15h  both levels     -1.4      -1.4      .          .         .        on the 10 ps trial: the same miss
+gre_top    clean15h  hold stage      +20.4     .         +5.0       .         0        setup to 20 ps, check in its own session;
+                                                                                            trial h20d: 25, 10, 1, 0 markers after
+                                                                                            passes 2 to 5; release 1.0.2's layout
+gre_top    clean15h  hold, signoff   +14.6     .         +4.8       .         0        **PASS** (29 passed), release 1.0.2
+flat       clean15h  both levels     +14.6     0         +1.7 FF    .         .        PASS (SS hold +22.7 ps)
 =========  ========  ==============  ========  ========  =========  ========  =======  ==========================================
 
 Runs main54 rebuild both levels from a clean build folder on the partition
@@ -205,6 +214,7 @@ as main.
 
 Records:
 
+* `Run clean15h: the hold stage again on run clean15m's build <clean15h.rst>`_
 * `Run clean15m: the ECO marker step on run clean15's build <clean15m.rst>`_
 * `Run clean15: the dispatcher repair laid out by release 1.0.1's flow <clean15.rst>`_
 * `gre_top: run r11, release 1.1's top (placement and a first tree) <gre_top_r11.rst>`_

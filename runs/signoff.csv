@@ -2,19 +2,19 @@ name,figure,value
 gre_top,bench_group_cycles,650
 gre_top,bench_sustained_from_ns,1325
 gre_top,bench_sustained_to_ns,10487
-gre_top,cell_area_um2,4844.96
+gre_top,cell_area_um2,4884.87
 gre_top,core_area_um2,263073
 gre_top,die_area_um2,267574
 gre_top,excepted_endpoints,328
 gre_top,exceptions,14
-gre_top,hold_slack_ns,0.005687
+gre_top,hold_slack_ns,0.004768
 gre_top,max_delays_ns,0.941
 gre_top,period_ns,0.941
-gre_top,power_mw,378.117
-gre_top,setup_slack_ns,0.037836
-gre_top,synth_cells,27861
+gre_top,power_mw,378.111
+gre_top,setup_slack_ns,0.014575
+gre_top,synth_cells,28304
 gre_top,timed_endpoints,21502
-gre_top,wire_length_um,460020
+gre_top,wire_length_um,460452
 qr_engine,bench_group_cycles,650
 qr_engine,bench_sustained_from_ns,1325
 qr_engine,bench_sustained_to_ns,10487

@@ -120,6 +120,22 @@ passed; not applicable: frozen, antenna, rebuilt, levels, faults**;
 gre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults**,
 record 18 of 18; ``make handoff``: 32 views, its checks passed.
 
+Release 1.0.2, run clean15h
+---------------------------
+
+The top of run clean15h (runs/clean15h.rst), hold variant of trial h20d, at
+commit e8b790c: ``signoff run signoff/gre_top.toml -j 13 --record`` on 10
+cores (58 min): **SIGNOFF PASS gre_top: 29 passed; not applicable: frozen,
+antenna, rebuilt, faults, record**; setup +14.6 ps, hold +4.8 ps at the
+partition's views, routing 6 of 6 and DRC 3 of 3 (549 of 2,745 windows),
+LVS, IR drop and mutants 2 of 2. The record wrote the top's figures to
+runs/signoff.csv and compared none; no ``--release`` run of this top has
+been made. The partition's sign-off is run clean15's (SIGNOFF PASS
+qr_engine: 28 passed, 29 with ``--release``). The 10 ps trial before it on
+the same build (commit f2bcecc's flow): **SIGNOFF FAIL gre_top: 27 passed;
+failed: routing, drc**, 10 routing markers at four sites and M4.S.2 twice
+at one of them.
+
 make signoff, run clean12
 -------------------------
 
@@ -199,6 +215,9 @@ build could use too
 ``--only mutants`` on commit 61be80e, 4 cores of   11.2 and 10.9 s, 2 of 2 (control 14 of 20),
 its own beside the top's marker step on 11 (run    nothing failed under the row
 clean15m)
+``--only mutants`` on commit 4051c93 (signoff      10.3 and 10.6 s, 2 of 2, nothing failed
+1.6d), 5 cores of its own beside the top's hold    under the row; the proofs still run under
+stage on 10 (run clean15h)                         ``prlimit --cpu=17``
 =================================================  ===========================================
 
 qr_engine
